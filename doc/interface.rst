@@ -1,0 +1,152 @@
+==========================
+ITRIA-CE interface
+==========================
+
+1. Ports
+========
+
+Every data input is registered before any logic, and every output is driven
+straight from a flip-flop. The ports are listed below by interface.
+
+==================  =====  =====  ======  ================================================
+Port                Dir    Bits   Clock   Function
+==================  =====  =====  ======  ================================================
+clk                 in     1              core clock, 1228.8 MHz
+rst_n               in     1              core reset, active low, asynchronous at the pin
+pclk                in     1              APB clock, 100 MHz
+presetn             in     1              APB reset, active low, asynchronous at the pin
+apb_paddr           in     12     pclk    byte address; bits 1:0 are ignored
+apb_psel            in     1      pclk    select
+apb_penable         in     1      pclk    access phase
+apb_pwrite          in     1      pclk    write
+apb_pwdata          in     32     pclk    write data
+apb_prdata          out    32     pclk    read data, valid with apb_pready
+apb_pready          out    1      pclk    transfer ends
+apb_pslverr         out    1      pclk    transfer ends in error, with no effect
+pil_data            in     96     clk     pilot beat, antenna a in bits 24a+23:24a
+pil_valid           in     1      clk     beat valid
+pil_ready           out    1      clk     beat accepted when valid and ready
+pil_first           in     1      clk     first subcarrier of a DMRS symbol
+pil_noise           in     16     clk     noise level, read with pil_first
+est_srv_data        out    128    clk     served-port estimate, antenna a in bits 32a+31:32a
+est_srv_group       out    7      clk     precoding group, 0 to 68
+est_srv_port        out    2      clk     port, 0 to 3
+est_srv_last        out    1      clk     last beat of the symbol on this stream
+est_srv_empty       out    1      clk     closing beat without an estimate
+est_srv_valid       out    1      clk     beat valid
+est_srv_ready       in     1      clk     sink ready
+est_int_*           ..     ..     clk     interferer stream, as est_srv_*
+llr_in_data         in     256    clk     LLR bus from the north neighbour
+llr_in_tag          in     8      clk     LLR tag
+llr_in_valid        in     1      clk     LLR valid
+llr_out_data        out    256    clk     LLR bus to the south neighbour
+llr_out_tag         out    8      clk     LLR tag
+llr_out_valid       out    1      clk     LLR valid
+scan_en             in     1              scan shift enable
+scan_mode           in     1              test mode
+scan_in             in     12             chain inputs; chain 11 is in pclk, 0 to 10 in clk
+scan_out            out    12             chain outputs
+==================  =====  =====  ======  ================================================
+
+1.1 Pilot stream
+----------------
+
+A beat carries one subcarrier for all four antennas, with I in the low 12
+bits and Q in the high 12 bits of each antenna's field, both in two's
+complement. A beat transfers on a ``clk`` edge at which ``pil_valid`` and
+``pil_ready`` are both 1. The source sends exactly ``12 * NPRB`` beats per
+symbol, the first with ``pil_first`` set. ``pil_noise`` is read only on a
+beat that starts a symbol. The block may hold ``pil_ready`` low at any time,
+and for at most 500 cycles at a symbol start.
+
+1.2 Estimate streams
+--------------------
+
+A beat carries one port at one pilot tone for all four antennas, with I in
+the low 16 bits and Q in the high 16 bits of each antenna's field. A beat
+transfers on a ``clk`` edge at which ``est_*_valid`` and ``est_*_ready`` are
+both 1. Once valid, a beat is held unchanged until it transfers, except
+through a core reset. The two streams are independent, and a stalled sink
+stalls only its own stream until the estimate ring fills, then the solver
+and ingest behind it.
+
+1.3 LLR bus
+-----------
+
+Whatever enters on ``llr_in_*`` leaves on ``llr_out_*`` exactly two cycles
+later, unchanged. A cycle with ``llr_in_valid`` low passes on as a cycle with
+``llr_out_valid`` low; the data of such a cycle is not defined.
+
+1.4 APB
+-------
+
+The bridge follows APB3. Every transfer takes at least four wait states while
+it crosses into ``clk`` and back. Bits 1:0 of ``apb_paddr`` are ignored, and
+``apb_pstrb`` and ``apb_pprot`` are not provided.
+
+2. Registers
+============
+
+The register file is in the ``clk`` domain and is reset by ``rst_n``. The
+registers are listed below; reserved bits read 0 and ignore writes.
+
+=======  ===========  ====  ==========  ========  ==========================================
+Offset   Name         Acc   Bits        Reset     Function
+=======  ===========  ====  ==========  ========  ==========================================
+0x000    CTRL         RW    0           0         ENABLE: a pil_first beat may start a symbol
+0x004    STATUS       RO    0           0         BUSY: a symbol is in progress
+0x008    NPRB         RW    8:0         273       PRBs in the symbol, 1 to 273
+0x00C    START_PRB    RW    8:0         0         common resource block of local PRB 0
+0x010    CINIT0       RW    30:0        0         scrambling initialisation, CDM group 0
+0x014    CINIT1       RW    30:0        0         scrambling initialisation, CDM group 1
+0x018    SERVED       RW    3:0         0x1       bit p set: port p is served
+0x01C    THRESH       RW    15:0        0x200     detection threshold multiplier
+0x400    COEF[0]      RW    19:0        none      coefficient table word 0
+...      ...          ..    ..          ..        ..
+0x7FC    COEF[255]    RW    19:0        none      coefficient table word 255
+=======  ===========  ====  ==========  ========  ==========================================
+
+The outcome of each kind of access is given below.
+
+===============================================  ===================================================
+Access                                           Outcome
+===============================================  ===================================================
+read or write of CTRL, NPRB, START_PRB,          done; ends without error
+CINIT0, CINIT1, SERVED, THRESH
+write of NPRB with 0 or more than 273            no effect; ends with apb_pslverr
+write of STATUS                                  no effect; ends with apb_pslverr
+read or write of COEF while idle                 done; a read returns bits 19:0 of the word
+read or write of COEF while busy                 no effect, reads 0; ends with apb_pslverr
+any other offset                                 no effect, reads 0; ends with apb_pslverr
+any access while the pclk copy of rst_n is      no effect, reads 0; ends with apb_pslverr
+asserted (specification, section 4.1)
+===============================================  ===================================================
+
+A register write while a symbol is in progress is allowed and takes effect at
+the next symbol start (specification, section 3.1).
+
+3. Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is as
+listed below.
+
+==================================================  ====================================================
+Requests                                            Outcome
+==================================================  ====================================================
+COEF write and a pil_first beat in the same cycle   the write is judged against BUSY before the beat:
+                                                    it is done, and the symbol's first solve waits for it
+COEF access and a symbol in progress                the access ends with apb_pslverr and no effect
+register write and a symbol start in one cycle      the symbol captures the value from before the write
+register write during a symbol                      the symbol keeps the values it captured
+pilot buffer: ingest write and solver read          the read wins; ingest drops pil_ready for a cycle
+estimate buffer: solver write and stream reads      the write has a fixed slot in six; the readers
+                                                    take the other slots in turn
+rst_n and a pilot or estimate beat                  a beat on the first clk edge that sees the
+                                                    synchronised reset transfers normally; none after
+rst_n and an APB access in the core                 the access ends with apb_pslverr; a write already
+                                                    passed to the core may or may not have effect
+presetn and an APB access in the core               the access completes in the core; its acknowledge
+                                                    is discarded
+rst_n or presetn and the LLR bus                    no effect on the LLR bus
+==================================================  ====================================================

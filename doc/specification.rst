@@ -1,0 +1,384 @@
+=========================
+ITRIA-CE specification
+=========================
+
+1. Design
+=========
+
+ITRIA-CE detects the DMRS ports in use and estimates the channel of each
+active port for one NR downlink component carrier of up to 273 PRBs at
+30 kHz subcarrier spacing. The DMRS is configuration type 1, single symbol,
+with both CDM groups. The block receives the pilot subcarriers of four
+receive antennas on one stream, finds co-scheduled users by the energy of
+each unassigned port, and sends least-squares estimates of the served ports
+and of the interferers on two output streams.
+
+ITRIA-CE is one flat ASAP7 hard macro clocked at 1228.8 MHz (813.8 ps). The
+modem places four instances in a column, one per component carrier, and a
+265-bit LLR bus from the demapper to the LDPC decoder passes through each
+instance from north to south in exactly two register stages.
+
+The ports and registers are given in the ITRIA-CE interface description.
+This document gives the processing, bit exactly, and the implementation.
+
+2. Processing
+=============
+
+2.1 Symbol and precoding groups
+-------------------------------
+
+A DMRS symbol is a run of ``12 * NPRB`` pilot beats, one per subcarrier in
+ascending order, local subcarrier ``k`` from 0. The first beat has
+``pil_first`` set. The band starts at common resource block ``START_PRB``.
+
+Even subcarriers belong to CDM group 0 and odd subcarriers to CDM group 1.
+Ports 0 and 1 (antenna ports 1000 and 1001) use CDM group 0, and ports 2 and
+3 use CDM group 1. Within CDM group ``g`` the local pilot index is
+``i = (k - g) / 2``, so subcarriers ``2i`` and ``2i + 1`` share pilot index
+``i``.
+
+Precoding group ``p`` holds local PRBs ``4p`` to ``min(4p + 3, NPRB - 1)``.
+There are ``ceil(NPRB / 4)`` groups, numbered 0 to at most 68. Group ``p``
+holds ``n = 6 * PRBs`` pilots of each CDM group (6, 12, 18 or 24), at
+in-group pilot index ``t = i - 24p`` from 0 to ``n - 1``.
+
+2.2 Descrambling
+----------------
+
+Each CDM group has its own scrambling initialisation, ``CINIT0`` for group 0
+and ``CINIT1`` for group 1. The Gold sequence of TS 38.211 clause 5.2.1 is
+
+::
+
+    x1(0) = 1, x1(1..30) = 0
+    x2(0..30) = bits 0 to 30 of c_init
+    x1(n + 31) = x1(n + 3) xor x1(n)
+    x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n)
+    c(n) = x1(n + 1600) xor x2(n + 1600)
+
+The sequence counts from subcarrier 0 of common resource block 0, so the
+pilot at local index ``i`` uses ``m = 6 * START_PRB + i`` and the bits
+``c0 = c(2m)`` and ``c1 = c(2m + 1)`` of its CDM group's sequence. With
+``a = 1 - 2 c0``, ``b = 1 - 2 c1`` and the received sample ``y = yI + j yQ``
+(12-bit two's complement each), the descrambled pilot is
+
+::
+
+    zI = a * yI + b * yQ
+    zQ = a * yQ - b * yI
+
+which is ``sqrt(2) * y * conj(r(m))``. ``zI`` and ``zQ`` are 13-bit two's
+complement numbers from -4096 to 4094, and every later step is exact
+integer arithmetic on them.
+
+2.3 Orthogonal cover
+--------------------
+
+The frequency cover of TS 38.211 table 7.4.1.1.2-1 is ``w(k') = +1`` for the
+first port of a CDM group (q = 0) and ``w(k') = (-1)^k'`` for the second
+(q = 1), with ``k' = i mod 2``. Since ``START_PRB`` moves the pilot index by
+a multiple of six, ``k'`` equals ``t mod 2`` inside every precoding group.
+
+2.4 Energy detection
+--------------------
+
+For each precoding group, each CDM group ``g`` and each antenna ``a``, the
+detector forms the sums over the group's pilots
+
+::
+
+    E(a, g) = sum of z over even t
+    O(a, g) = sum of z over odd t
+    d(a, g, 0) = E + O
+    d(a, g, 1) = E - O
+    P(g, q) = sum over a of ( Re d(a, g, q)^2 + Im d(a, g, q)^2 )
+
+and compares ``P`` with the threshold for the group's pilot count
+
+::
+
+    T(n) = THRESH * noise * n
+
+where ``noise`` is the value of ``pil_noise`` on the symbol's ``pil_first``
+beat and ``n`` is 6, 12, 18 or 24. An unassigned port (its bit clear in
+``SERVED``) is detected when ``P > T(n)``; a tie is not a detection. ``d``
+fits 18 bits, each square 34 bits and ``P`` 37 bits; ``T`` is at most 37
+bits.
+
+``noise`` is the mean noise power of one received sample divided by 16, in
+squared LSB. With that scale, ``P`` has a mean of ``128 * n * noise`` when
+the port is absent, so ``THRESH = 512`` places the threshold at four times
+the mean noise energy.
+
+The active set of CDM group ``g`` is the set of its ports that are served or
+detected. It is coded as ``S = 0`` (none), 1 (first port only), 2 (second
+port only) or 3 (both).
+
+2.5 Least-squares solve
+-----------------------
+
+For every CDM group whose active set is not empty, every pilot tone ``t``
+and every antenna, the solver computes one estimate for each active port as
+a six-tap sum over a window of pilots
+
+::
+
+    w0  = clamp(t - 2, 0, n - 6)
+    pos = t - w0                        (0 to 5)
+    par = w0 mod 2
+    acc(a, q) = sum over j = 0..5 of C(S, pos, par, j, q) * z(a, w0 + j)
+
+computed separately for the real and imaginary parts. ``C`` is a signed
+10-bit coefficient from the coefficient table (section 2.7). A product fits
+23 bits and ``acc`` fits 25 bits.
+
+2.6 Rounding and saturation
+---------------------------
+
+Each part of each estimate is rounded half up and saturated to 16 bits:
+
+::
+
+    h = min(max((acc + 128) >>> 8, -32768), 32767)
+
+where ``>>>`` is an arithmetic shift. A tie (low eight bits equal to 128)
+rounds towards plus infinity.
+
+2.7 Coefficient table
+---------------------
+
+The table holds 256 words. Word ``A`` holds the coefficient of port q = 0 in
+bits 9:0 and that of q = 1 in bits 19:0 to 10, both signed 10-bit; bits
+31:20 are ignored. The word of a tap step is
+
+::
+
+    A = (S - 1) * 72 + pos * 12 + par * 6 + j           (0 to 215)
+
+Words 216 to 255 are not read by the solver.
+
+The coefficients that software normally loads are the least-squares
+projection of a channel that is linear in frequency over the window. For
+active set ``S`` the window model has, for each active port ``q``, the
+unknowns ``alpha(q)`` and ``beta(q)`` in
+
+::
+
+    z(w0 + j) / sqrt(2) = sum over active q of w(q, w0 + j) * (alpha(q) + beta(q) * (j - 2.5))
+
+The least-squares solution maps ``z`` to ``alpha`` and ``beta``; evaluating
+``alpha(q) + beta(q) * (pos - 2.5)`` gives six real weights per output. Each
+weight is scaled by ``256 / sqrt(2)``, rounded to the nearest integer and
+limited to -512 to 511. Any other table contents are legal, and the block
+computes section 2.5 for whatever the table holds.
+
+2.8 Estimate streams
+--------------------
+
+Each estimate beat carries one port at one pilot tone for all four antennas.
+A port whose bit is set in ``SERVED`` goes to the served stream
+``est_srv_*``, and a detected port to the interferer stream ``est_int_*``.
+Within a symbol the beats on each stream come in this order: precoding group
+ascending, then CDM group 0 before 1, then tone ``t`` ascending, then port
+``q = 0`` before ``q = 1``. ``est_*_group`` gives the precoding group and
+``est_*_port`` the port number ``2g + q``.
+
+A symbol closes on each stream with exactly one beat that has ``est_*_last``
+set:
+
+- When the stream's final estimate of the symbol belongs to the last
+  precoding group, that beat carries ``est_*_last``.
+- Otherwise, after its final estimate, the stream sends one closing beat
+  with ``est_*_last`` and ``est_*_empty`` set. The same closing beat is the
+  only beat of a stream that has no estimate in the symbol.
+
+A closing beat has data, group and port all zero. ``est_*_empty`` is never
+set on a beat that carries an estimate.
+
+2.9 Accuracy
+------------
+
+With the least-squares table of section 2.7, no noise, and a channel that is
+linear in frequency over every window, each part of each estimate lies
+within 48 LSB of the planted channel value. The bound covers the 10-bit
+coefficient quantisation on inputs up to full scale.
+
+3. Control
+==========
+
+3.1 Symbol start and configuration
+----------------------------------
+
+A symbol starts when a beat with ``pil_first`` set is accepted while
+``CTRL.ENABLE`` is 1. The block then captures ``NPRB``, ``START_PRB``,
+``CINIT0``, ``CINIT1``, ``SERVED``, ``THRESH`` and ``pil_noise`` for that
+symbol, and the next ``12 * NPRB - 1`` beats belong to it whatever their
+``pil_first``. Every setting travels with the symbol's precoding groups to
+the end of its last estimate, so a register write never changes a symbol
+that has started.
+
+A beat accepted outside a symbol that does not start one is discarded. After
+a core reset ``CTRL.ENABLE`` is 0, so the block takes and discards beats
+until software has restored the configuration, set ``ENABLE``, and a
+``pil_first`` beat arrives.
+
+At symbol start the block advances both Gold generators by
+``1600 + 12 * START_PRB`` steps. ``pil_ready`` stays low for at most 500
+cycles while it does. The ring buffers hide this stall when symbols follow
+back to back.
+
+3.2 Busy and coefficient table access
+-------------------------------------
+
+``STATUS.BUSY`` is set from the cycle a symbol starts until both streams
+have sent the closing beat of the last started symbol. An APB write or read
+of the coefficient table while busy ends with ``apb_pslverr`` and has no
+effect. A table write accepted while idle reaches the macro before the first
+solve of any later symbol.
+
+3.3 Throughput
+--------------
+
+A full precoding group takes 288 solver cycles (2 CDM groups, 24 tones, 6
+taps) and a group of ``r`` PRBs takes ``72 r`` cycles when both CDM groups
+are active. A CDM group with an empty active set takes no solver cycles. A
+full-band symbol of 273 PRBs (68 groups of four PRBs and one of one) takes
+19,656 solver cycles, so symbols that follow back to back with the sinks
+ready are spaced by at most 20,000 cycles (16.3 us).
+
+4. Clocks, resets and modes
+===========================
+
+``clk`` runs at 1228.8 MHz and ``pclk`` at 100 MHz with no phase relation.
+In scan shift both run at 100 MHz.
+
+4.1 Core reset
+--------------
+
+``rst_n`` is synchronised into ``clk`` on both edges. The stream handshake
+flip-flops (``pil_ready``, ``est_srv_valid``, ``est_int_valid``) are cleared
+on the first ``clk`` edge at which the synchronised reset is seen, and the
+logic behind them is reset one cycle later, so every output changes only
+after a ``clk`` edge and a beat transferred on that first edge is taken
+normally. No beat is offered or accepted after it until the reset ends.
+
+The core reset clears the datapath, all ring pointers, the register file and
+the coefficient-table handshake, but not the contents of the memories.
+``rst_n`` must stay low for at least 8 ``clk`` cycles with ``clk`` running,
+and every clock gate is held open while the core is in reset.
+
+``rst_n`` is also synchronised into ``pclk``, on both edges. While that copy
+is asserted, from at most three ``pclk`` edges after ``rst_n`` falls until two
+to three edges after it rises, every APB access ends with ``apb_pslverr`` and
+has no effect. An access that ends before the copy is asserted ends
+normally, and a table or register write already passed to the core when
+``rst_n`` falls may or may not have taken effect. After the core leaves reset it
+ignores the APB handshake until the release of the ``pclk`` copy has been
+synchronised back into ``clk``, so that a request raised before the reset is
+never taken as a new one.
+
+4.2 APB reset
+-------------
+
+``presetn`` is synchronised into ``pclk`` and clears only the APB bridge. A
+transfer already passed to the core completes there, and its acknowledge is
+discarded. The bridge starts no new transfer until the core has withdrawn
+that acknowledge.
+
+4.3 LLR stages
+--------------
+
+The LLR stages have no reset and ignore both resets, so resetting one
+instance never breaks the LLR chain of the column. Their valid flags are
+flushed by two cycles of ``llr_in_valid`` low.
+
+4.4 Scan
+--------
+
+In scan shift ``scan_en`` and ``scan_mode`` are 1. ``scan_mode`` forces both
+synchronised resets inactive, opens every clock gate through its test
+enable, and holds the chip enable and write enable of every memory low, so
+shifting writes no memory. Each scan chain holds flip-flops of one clock only.
+
+5. Implementation
+=================
+
+5.1 Units
+---------
+
+The units, one module each, are listed below.
+
+================  ===============  =================================================
+Unit              Module           Function
+================  ===============  =================================================
+Sequencer         itria_seq        APB3 bridge, handshake into ``clk``, register file,
+                                   coefficient-table access, busy
+Ingest            itria_ingest     skid buffer, symbol framing, two Gold generators,
+                                   descrambling, pilot buffer writes
+Energy detector   itria_edet       E and O sums, power, threshold, active sets
+Solver            itria_solver     window fetch, coefficient broadcast, eight MAC lanes
+Output stage      itria_ostage     rounding, estimate buffer writes, stream readers
+LLR pipeline      itria_llr        two register stages, clock-gated by valid
+================  ===============  =================================================
+
+5.2 Memories
+------------
+
+The nine macros sit behind wrappers that hold chip enable and write enable
+low while ``scan_mode`` is 1. Every read is registered at the macro's pins.
+
+=================  ===============  ========  ==========================================
+Instance           Macro            Words     Content
+=================  ===============  ========  ==========================================
+u_pilot_ram[0..3]  fakeram7_128x64  128 x 64  one antenna, ring of five groups, 24 words each
+u_est_ram[0..3]    fakeram_256x64   256 x 64  one antenna, ring of five groups, 48 words each
+u_coef_ram         fakeram7_256x32  256 x 32  coefficient table
+=================  ===============  ========  ==========================================
+
+A pilot buffer word holds pilot index ``i`` of both CDM groups of one
+antenna: ``zI`` and ``zQ`` of CDM group 0 in bits 12:0 and 28:16, and of CDM
+group 1 in bits 44:32 and 60:48, each sign-extended to 16 bits. The word
+address is ``24 * slot + t``.
+
+An estimate buffer word holds one tone of one CDM group of one antenna:
+``hI`` and ``hQ`` of port q = 0 in bits 15:0 and 31:16, and of q = 1 in bits
+47:32 and 63:48. The word address is ``48 * slot + 24 * g + t``.
+
+Each macro has a single port, and requests that meet are settled as follows.
+
+- Pilot buffers: a solver read wins. Ingest writes a word once both pilots
+  of an index have arrived, and drops ``pil_ready`` for a cycle when the port
+  is taken.
+- Estimate buffers: the solver's write has a fixed slot in every six
+  cycles. The served and interferer readers share the other slots in turn.
+- Coefficient table: the sequencer owns the port while the block is idle,
+  and the solver while it is busy.
+
+5.3 Group descriptors
+---------------------
+
+Ingest and the detector read the captured settings of the symbol in
+progress. For each precoding group they queue a descriptor with the group
+index, its PRB count, both active sets, the served-port mask and a last-group
+flag. The descriptor travels with the group's ring slots through the solver
+and the estimate ring to the stream readers, which use nothing else.
+
+5.4 Solver pipeline
+-------------------
+
+Each pilot tone takes six cycles, one for each tap. The solver reads one
+pilot word per tone into a six-entry window register for each antenna, and
+fills the next pass's window during the last tone of the current pass, so
+passes and groups follow without a gap. The coefficient word is registered
+at the macro and again in four copies, one for each antenna's pair of lanes.
+The lane pipeline is: address register, memory read, read register,
+broadcast and operand register, two multiply stages, accumulate, then
+rounding and saturation before the estimate write.
+
+5.5 Clock gating
+----------------
+
+Every clock gate is an integrated clock gate cell behind the wrapper
+``itria_clkgate``, with its test enable on ``scan_mode`` and its enable
+forced on while the core is in reset. The LLR data stages are gated by the
+valid flag in front of them.
