@@ -118,7 +118,7 @@ write of STATUS                                  no effect; ends with apb_pslver
 read or write of COEF while idle                 done; a read returns bits 19:0 of the word
 read or write of COEF while busy                 no effect, reads 0; ends with apb_pslverr
 any other offset                                 no effect, reads 0; ends with apb_pslverr
-any access while the pclk copy of rst_n is      no effect, reads 0; ends with apb_pslverr
+any access while the pclk copy of rst_n is       no effect, reads 0; ends with apb_pslverr
 asserted (specification, section 4.1)
 ===============================================  ===================================================
 

@@ -148,7 +148,7 @@ rounds towards plus infinity.
 ---------------------
 
 The table holds 256 words. Word ``A`` holds the coefficient of port q = 0 in
-bits 9:0 and that of q = 1 in bits 19:0 to 10, both signed 10-bit; bits
+bits 9:0 and that of q = 1 in bits 19:10, both signed 10-bit; bits
 31:20 are ignored. The word of a tap step is
 
 ::

@@ -1,0 +1,151 @@
+=========================
+ITRIA-CE design review
+=========================
+
+The plan was reviewed against the statement of work before design work
+began. The review worked concrete cases through the plan and recomputed its
+budgets, and a second reading of the plan, in which nothing was run, added
+the cases S1 to S5.
+
+1. Findings
+===========
+
+Each fault found is listed below with its failing case, its severity, the
+fix now in the specification and the run or script that covers it. A
+serious fault gives a wrong result, misses a target or breaks a neighbour,
+and a minor one leaves a behaviour unstated.
+
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| ID  | Failing case                         | Severity | Fix                                  | Covered by             |
++=====+======================================+==========+======================================+========================+
+| R1  | Ingest writes and solver reads meet  | Serious  | Solver reads win. Ingest writes a    | workload, stalls       |
+|     | on the single-port pilot buffers.    |          | whole word every second beat and     |                        |
+|     | Once the ring is full, each freed    |          | drops pil_ready for a cycle when it  |                        |
+|     | slot is refilled in a 48-beat burst  |          | loses the port. The solver loads the |                        |
+|     | just as the next window is needed,   |          | next window during the last tone of  |                        |
+|     | so a full-band symbol takes about    |          | a pass.                              |                        |
+|     | 23,200 cycles against the limit of   |          |                                      |                        |
+|     | 20,000.                              |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R2  | One threshold suits one group size   | Serious  | The threshold is THRESH x noise x n  | partial, thresh_tie    |
+|     | only. Set for 24 pilots it is four   |          | for the n = 6, 12, 18 or 24 pilots   |                        |
+|     | times too high for the 6 pilots of a |          | despread (specification, section     |                        |
+|     | 1-PRB edge group, so an interferer   |          | 2.4).                                |                        |
+|     | at 0 dB SNR is missed in PRB 272.    |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R3  | With Rel-16 scrambling per CDM       | Serious  | Two Gold generators, started from    | cinit                  |
+|     | group, group 1 uses the other nSCID. |          | CINIT0 and CINIT1.                   |                        |
+|     | One c_init for both groups           |          |                                      |                        |
+|     | descrambles every odd subcarrier     |          |                                      |                        |
+|     | wrongly, and ports 2 and 3 are lost. |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R4  | Without a group index the sink       | Serious  | est_*_group on both streams. Each    | scattered              |
+|     | places the interferer estimates of   |          | symbol closes on each stream with    |                        |
+|     | group 2 on PRBs 4 to 7 when group 1  |          | one last beat, an empty one where    |                        |
+|     | has none. A symbol with no           |          | needed (specification, section 2.8). |                        |
+|     | interferer sends nothing, so its end |          |                                      |                        |
+|     | is not seen.                         |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R5  | The solver idles in mid-symbol while | Serious  | BUSY spans the symbol, and table     | busy_writes            |
+|     | it waits for detection, so a table   |          | accesses while busy end with         |                        |
+|     | write allowed while it is idle lands |          | apb_pslverr. Settings are captured   |                        |
+|     | between two groups or meets its      |          | at the symbol start. A write         |                        |
+|     | first read. The model cannot predict |          | accepted while idle holds off the    |                        |
+|     | the outcome.                         |          | next first solve until it reaches    |                        |
+|     |                                      |          | the macro.                           |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R6  | A lane flop behind a gate that stays | Serious  | Clock gates are held open while      | four-state reset       |
+|     | closed through the synchronous reset |          | their domain is in reset, and a      | simulation, reset_core |
+|     | keeps its power-up value, makes a    |          | reset lasts at least 8 cycles with   |                        |
+|     | spurious estimate write and shifts   |          | the clock running.                   |                        |
+|     | the estimate ring.                   |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R7  | pil_ready and the estimate valids    | Serious  | Superseded by the fix of S2. The     | reset_core             |
+|     | come from flops with a synchronous   |          | handshake flops clear on the first   |                        |
+|     | reset and stay high up to two edges  |          | edge that sees the synchronised      |                        |
+|     | after rst_n falls, so logic under    |          | reset, and the logic behind them one |                        |
+|     | reset accepts a beat.                |          | cycle later.                         |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R8  | The bridge cannot see rst_n. The     | Minor    | rst_n is synchronised into pclk, and | reset_core, reset_apb  |
+|     | first access after the release may   |          | accesses fail while that copy is     |                        |
+|     | still fail, and a table write in     |          | asserted. Both outcomes are stated   |                        |
+|     | flight at the fall reports an error  |          | in the interface description,        |                        |
+|     | although it may have written.        |          | section 3.                           |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R9  | The LLR valid flags have no reset    | Minor    | The flush time is stated per         | llr, scan shift        |
+|     | and need two cycles per instance to  |          | instance. The memory wrappers hold   | simulation             |
+|     | flush. Scan shift writes random data |          | chip enable and write enable low     |                        |
+|     | into the memories through scan-flop  |          | while scan_mode is 1.                |                        |
+|     | write enables.                       |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R10 | Measured from the first pilot, every | Serious  | symbol_cycles is the mean spacing of | workload               |
+|     | symbol after the first takes at      |          | the last estimates of consecutive    |                        |
+|     | least 20,592 cycles, because the     |          | symbols, over three back-to-back     |                        |
+|     | next symbol enters while four groups |          | full-band symbols.                   |                        |
+|     | of the previous one are still to be  |          |                                      |                        |
+|     | solved.                              |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R11 | Stage 2 of the north instance drives | Serious  | Minimum delays of 0 on both LLR      | pair boundary timing   |
+|     | stage 1 of the south one over about  |          | sides, so each block repairs hold    | comparison (hold at    |
+|     | 2 um, with 5% OCV on two unshared    |          | against a neighbour that adds no     | FF, setup at SS),      |
+|     | trees. A minimum input delay of 407  |          | delay. The port registers are held   | clock tree check       |
+|     | ps would show 400 ps of hold slack   |          | near the mean clock arrival.         |                        |
+|     | and repair nothing.                  |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R12 | With 5% OCV on a 300 ps tree,        | Serious  | Views are written for each corner    | pair boundary timing   |
+|     | derating the views like the          |          | with the sign-off derates inside the | comparison (SS, TT,    |
+|     | netlists, or twice, moves each       |          | block, and the pair run adds none.   | FF)                    |
+|     | boundary arc by 15 to 18 ps, beyond  |          |                                      |                        |
+|     | the 10 ps allowed.                   |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| R13 | A block that takes the whole 3% (21  | Serious  | The block grid is sized for 2% and   | signoff ir with        |
+|     | mV) leaves nothing for the modem     |          | fed at the M8 crossings. The         | sources at the M8      |
+|     | grid on M8 and M9, whose drop adds   |          | integration notes give the M8 pitch, | crossings, held to 2%  |
+|     | to its own.                          |          | the current per feed and the 1% left |                        |
+|     |                                      |          | to the modem. The limit stays at 3%. |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| S1  | The first pilot of the next symbol   | Serious  | A descriptor queued for each group   | workload, active_sets  |
+|     | overwrites the only shadow set while |          | carries its active sets, served mask | (SERVED and NPRB       |
+|     | groups of the previous symbol are    |          | and PRB count through the solver and | changed between back-  |
+|     | still being solved and sent, so      |          | the estimate ring to the stream      | to-back symbols)       |
+|     | these use the new served set and PRB |          | readers (specification, section      |                        |
+|     | count.                               |          | 5.3).                                |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| S2  | Gating the handshake outputs with    | Serious  | rst_n is synchronised for assertion  | reset_core, four-state |
+|     | the asynchronously asserted reset    |          | and release. The handshake flops     | reset simulation       |
+|     | changes them at any moment, inside   |          | clear on the first clk edge that     |                        |
+|     | the setup window of the neighbours.  |          | sees it, and the logic behind them   |                        |
+|     |                                      |          | one cycle later (specification,      |                        |
+|     |                                      |          | section 4.1).                        |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| S3  | A legal rst_n pulse of 8 clk cycles  | Serious  | The pclk copy of rst_n clears the    | reset_core, reset_apb  |
+|     | is shorter than a pclk period, so an |          | request, and the core ignores        |                        |
+|     | APB request raised before the reset  |          | requests until the release of that   |                        |
+|     | can be taken as a new one after it.  |          | copy is synchronised back            |                        |
+|     |                                      |          | (specification, section 4.1).        |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| S4  | Advancing the Gold sequence ahead of | Serious  | c_init is captured at the accepted   | cinit (CINIT changed   |
+|     | pil_first uses the old c_init, so a  |          | pil_first beat, which waits in the   | between back-to-back   |
+|     | symbol whose CINIT0 or CINIT1 was    |          | skid buffer with pil_ready low while | symbols), workload     |
+|     | changed is descrambled with the      |          | both generators advance (at most 500 |                        |
+|     | previous value.                      |          | cycles). The ring buffers hide the   |                        |
+|     |                                      |          | stall (specification, section 3.1).  |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| S5  | Nothing says what becomes of the     | Minor    | After the reset ENABLE is 0, and     | reset_core             |
+|     | rest of a symbol that rst_n          |          | beats are discarded until software   |                        |
+|     | interrupts.                          |          | sets ENABLE and a pil_first beat     |                        |
+|     |                                      |          | arrives (specification, section      |                        |
+|     |                                      |          | 3.1).                                |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+
+
+2. Coverage
+===========
+
+Single names such as workload or reset_core are runs of the self-checking
+testbench. The four-state reset simulation, the scan shift simulation, the
+clock tree check and the pair boundary timing comparison are the project's
+own scripts. signoff ir is the static IR check of the sign-off command, run
+with its sources at the crossings with the M8 straps (floorplan and
+clocking description, section 8.4). A finding is closed when the runs that
+cover it pass in a full sign-off build.

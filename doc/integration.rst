@@ -1,0 +1,210 @@
+================================
+ITRIA-CE integration notes
+================================
+
+ITRIA-CE is a flat ASAP7 hard macro that detects DMRS ports and estimates
+the channel of one component carrier. The modem places four instances in a
+column, north over south, and the 265-bit LLR bus from the demapper to the
+LDPC decoder passes through each of them in two register stages. Pilots
+and APB enter on the west edge, estimates leave on the east edge, and the
+LLR bus enters on the north edge and leaves on the south edge.
+
+Figures marked "not yet measured" are targets or estimates until the
+signed-off layout gives them. The outline follows the floorplan and
+clocking description, section 1.3, and is provisional until RTL freeze.
+
+1. Block
+========
+
+The main physical figures of the macro are listed below.
+
+=========================  =====================================  ==============================
+Item                       Value                                  Status
+=========================  =====================================  ==============================
+Die                        117.18 x 172.80 um                     provisional
+Instance pitch in column   172.80 um                              provisional
+Orientation in column      R0 for every instance                  fixed
+Signal layers              M1 to M7                               fixed
+Supply pins                VDD and VSS, M7 straps                 fixed
+Pins                       west 226, east 282, north and south    fixed
+                           265 each
+Supply                     0.7 V typical
+Power at full clock        71 mW (estimate)                       not yet measured
+=========================  =====================================  ==============================
+
+2. Abutment
+===========
+
+The instances of a column abut with no channel between them. Each is placed
+in R0, at the same x, with a y pitch equal to the die height. An instance
+must not be mirrored, because its north and south pins would then no
+longer meet.
+
+The LLR pins are on M5, on every third M5 track (0.144 um), at the same x
+on the north and south edges. The pins of the north edge are the inputs
+and those of the south edge the outputs, in the order listed below.
+
+=====================  ===================  =========================
+North pin              South pin            x (um)
+=====================  ===================  =========================
+llr_in_data[i]         llr_out_data[i]      6.396 + 0.144 i
+llr_in_tag[j]          llr_out_tag[j]       43.260 + 0.144 j
+llr_in_valid           llr_out_valid        44.412
+=====================  ===================  =========================
+
+Each south pin of the north instance therefore touches the north pin of
+the same bit in the instance below, with no routing between them. The
+demapper above the top instance and the decoder below the bottom one must
+bring their LLR pins to the same x and layer, or route to them. The
+positions are provisional until the outline is frozen. The LLR abutment
+check confirms that every south pin matches its north partner in offset
+and layer (not yet measured).
+
+3. Clocks, resets and scan
+==========================
+
+The requirements on the clock, reset and test pins are listed below.
+
+==================  ====================================================================
+Pin                 Requirement
+==================  ====================================================================
+clk                 1228.8 MHz (813.8 ps), entering at the middle of the west edge
+pclk                100 MHz, with no phase relation to clk, on the upper west edge
+rst_n               asynchronous at the pin, low for at least 8 clk cycles with clk
+                    running. pclk must run as well, because the APB side takes its own
+                    copy of rst_n.
+presetn             asynchronous at the pin, low for at least 8 pclk cycles with pclk
+                    running
+scan_en, scan_mode  1 in scan shift, 0 in functional mode
+scan_in, scan_out   12 chains, 0 to 10 clocked by clk and 11 by pclk, on the lower west
+                    edge
+==================  ====================================================================
+
+The chip's clock tree reaches the clk pin of every instance. The block's
+own insertion delay, from the clk pin to its registers, is contained in
+the Liberty views (target 300 ps, limit 350 ps at SS, not yet measured).
+The chip tree must clock each instance pin that much earlier than its own
+registers, so that the mean arrival at the port registers of ITRIA-CE
+matches that of the demapper, the decoder and the other neighbours. The
+block's own target is 30 ps between any port register and that mean.
+
+The core reset acts on clk as stated in the specification, section 4.1.
+pil_ready and the estimate valids go low on the first clk edge at which the
+synchronised reset is seen, the third or fourth edge after rst_n falls, and
+a beat on that edge still transfers. After the reset CTRL.ENABLE is 0, so
+software must restore the configuration and set ENABLE before the next
+symbol. The APB reset clears only the bridge. Neither reset touches the LLR
+bus.
+
+In scan shift both clocks run at 100 MHz, scan_mode holds both
+synchronised resets inactive and opens every clock gate, and the memories
+are held disabled. The chain lengths are known once the chains are stitched
+(not yet measured).
+
+4. Power
+========
+
+The block's supply pins are the M7 straps, 0.544 um wide at a pitch of
+10.8 um for each net, over the full core height. The chip's M8 straps must
+cross them at 21.6 um for each net, which gives the feed points of the
+block. The feeds and the shares of the IR budget are given below.
+
+===============================  ======================================  ====================
+Item                             Value                                   Status
+===============================  ======================================  ====================
+M8 pitch for each net            21.6 um                                 required
+VDD strap positions              y = 5.4 + 21.6 n um, n = 0 to 7         from the south edge
+VSS strap positions              y = 16.2 + 21.6 n um, n = 0 to 7        from the south edge
+Feeds for each net               at least 80                             provisional
+Current for each net             101 mA                                  estimate
+Current per feed                 1.3 mA mean, 1.9 mA over the lanes      estimate
+Static drop, whole path          3% (21 mV) on each rail                 specification limit
+Block grid share                 2% (14 mV), estimated at 1.0% at most   not yet measured
+Modem grid share                 1% (7 mV), bumps to the M7 feeds        for the chip
+===============================  ======================================  ====================
+
+The instance pitch is eight times the M8 pitch, so each instance of a
+column sees the same feeds when the column starts on the chip's strap grid.
+A column of four draws about 405 mA on each rail, at a density of about
+3.5 W/mm2, and the modem grid must bring that current to the feeds within
+its 1% share. The block figures rest on the power estimate in the
+floorplan and clocking description, section 8.1, until the sign-off power
+and IR runs replace them.
+
+5. LLR bus
+==========
+
+Each instance passes the LLR bus on in exactly two clk cycles, unchanged,
+so a column of four adds eight cycles between the demapper and the
+decoder. The LLR stages have no reset and ignore both resets, so resetting
+one estimator does not break the chain. After power-up their valid flags
+are unknown. Two cycles of llr_in_valid low flush one instance, and the
+demapper must hold llr_in_valid low for eight cycles to flush a column of
+four down to its bottom instance.
+
+6. Boundary timing
+==================
+
+Port budgets count from the mean clock arrival at the registers of the
+block. The budgets of the block, which the neighbours must leave to it, are
+listed below.
+
+=====================  =========  =========  ===============================
+Ports                  Input      Output     Neighbour
+=====================  =========  =========  ===============================
+llr_in_*, llr_out_*    407 ps     407 ps     demapper, decoder, abutted
+                                             instances
+pil_*                  366 ps     366 ps     pilot source
+est_srv_*, est_int_*   326 ps     326 ps     MIMO and interference-rejection
+                                             detectors
+apb_*                  5 ns       5 ns       APB interconnect
+=====================  =========  =========  ===============================
+
+The minimum input and output delays are 0 on every port (design review,
+R11). On the LLR bus this means that each side carries its own hold.
+ITRIA-CE repairs hold at its LLR inputs against a neighbour whose output
+changes at the mean clock arrival, and its LLR outputs change no earlier
+than that arrival. A
+neighbour must do the same, so it needs no hold margin from ITRIA-CE and
+gives none. Between two abutted instances this rests only on the flat
+timing of the pair (section 8), because their clock trees share nothing
+below the chip's tree.
+
+7. Views
+========
+
+The hand-off views are listed below. Every timing figure that involves a
+memory read rests on the typical-only memory model and is an estimate.
+
+=========  ======================================================================  ================
+View       Content                                                                 Status
+=========  ======================================================================  ================
+GDS        the signed-off layout, with cells and memories merged                   not yet built
+LEF        abstract with pins on M4 and M5, supply pins on M7, obstruction of      not yet built
+           M1 to M7
+Liberty    one view at each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF    not yet built
+           (0.77 V, 0 C)
+Netlist    routed Verilog netlist with scan chains and clock tree                  not yet built
+SPEF       parasitics extracted from the routed layout                             not yet built
+SDC        constraints of the functional and shift modes, with the port budgets    not yet built
+=========  ======================================================================  ================
+
+Each Liberty view is written in a session with its corner alone, from
+constraints with no driving cell on the clock port, and holds the sign-off
+derates inside the block. Output arcs take the late clock, setup arcs the
+early clock, and hold arcs the reverse. Cells and wires are derated by 5%,
+and the memories by 10% because they have only a typical view. The chip
+must therefore time the view instances with no further derate.
+
+8. Pair timing
+==============
+
+The views are checked against the layout on itria_pair, two instances
+abutted as u_north over u_south. The pair is timed twice at each of the
+SS, TT and FF corners. The first timing is flat, from the two routed
+netlists with the SPEF of each read onto its instance. The second uses the
+Liberty views of both instances, with no derate added to them. Every path
+that crosses an instance boundary, the LLR link between the instances
+included, must have the same slack in both within 10 ps. The flat timing
+also checks setup at SS and hold at FF on the link itself. The results are
+not yet measured.
