@@ -67,9 +67,10 @@ pilot at local index ``i`` uses ``m = 6 * START_PRB + i`` and the bits
     zI = a * yI + b * yQ
     zQ = a * yQ - b * yI
 
-which is ``sqrt(2) * y * conj(r(m))``. ``zI`` and ``zQ`` are 13-bit two's
-complement numbers from -4096 to 4094, and every later step is exact
-integer arithmetic on them.
+which is ``sqrt(2) * y * conj(r(m))``. ``zI`` and ``zQ`` are 14-bit two's
+complement numbers from -4096 to 4096 (4096 needs the fourteenth bit, for
+``y = -2048 - 2048j``), and every later step is exact integer arithmetic on
+them.
 
 2.3 Orthogonal cover
 --------------------
@@ -336,8 +337,8 @@ u_coef_ram         fakeram7_256x32  256 x 32  coefficient table
 =================  ===============  ========  ==========================================
 
 A pilot buffer word holds pilot index ``i`` of both CDM groups of one
-antenna: ``zI`` and ``zQ`` of CDM group 0 in bits 12:0 and 28:16, and of CDM
-group 1 in bits 44:32 and 60:48, each sign-extended to 16 bits. The word
+antenna: ``zI`` and ``zQ`` of CDM group 0 in bits 13:0 and 29:16, and of CDM
+group 1 in bits 45:32 and 61:48, each sign-extended to 16 bits. The word
 address is ``24 * slot + t``.
 
 An estimate buffer word holds one tone of one CDM group of one antenna:

@@ -1,6 +1,9 @@
 // ----------------------------------------------------------------------------
 // itria_model_pkg.sv : bit-exact reference model
 // ----------------------------------------------------------------------------
+
+// Int arguments use only their low bits, and table bits 31:20 are ignored.
+// verilator lint_off UNUSEDSIGNAL
 package itria_model_pkg;
 
     // ========================================================================
@@ -48,8 +51,11 @@ package itria_model_pkg;
     localparam int  GROUP_TONES  = GROUP_PRBS * PRB_PILOTS;
     localparam int  TAPS         = 6;
     localparam int  TABLE_WORDS  = 256;
-    localparam int  TABLE_USED   = 216;
     localparam real SQRT2        = 1.4142135623730951;
+
+    // Every function carries Verilator's no_inline_task pragma. Inlined into a
+    // large caller that Verilator then splits, a function can lose its locals
+    // between the parts, which reset the generator state of make_pilots.
 
     // ========================================================================
     // Gold sequence
@@ -60,6 +66,7 @@ package itria_model_pkg;
                                       input  int unsigned first,
                                       input  int unsigned count,
                                       ref    bit          seq[]);
+        /*verilator no_inline_task*/
         logic [30:0] x1;
         logic [30:0] x2;
         int unsigned skip;
@@ -78,6 +85,7 @@ package itria_model_pkg;
     endfunction
 
     function automatic bit gold_bit(logic [30:0] cinit, int unsigned n);
+        /*verilator no_inline_task*/
         bit seq[];
 
         gold_bits(cinit, n, 1, seq);
@@ -94,6 +102,7 @@ package itria_model_pkg;
                                        input  bit          c1,
                                        output int          z_re,
                                        output int          z_im);
+        /*verilator no_inline_task*/
         int a;
         int b;
         int yi;
@@ -101,8 +110,8 @@ package itria_model_pkg;
 
         a = c0 ? -1 : 1;
         b = c1 ? -1 : 1;
-        yi = $signed(y_re);
-        yq = $signed(y_im);
+        yi = int'($signed(y_re));
+        yq = int'($signed(y_im));
         z_re = a * yi + b * yq;
         z_im = a * yq - b * yi;
     endfunction
@@ -111,6 +120,7 @@ package itria_model_pkg;
     function automatic void descramble_symbol(input sym_cfg_t       cfg,
                                               ref   logic [95:0]    beats[$],
                                               ref   pilot_t         z[]);
+        /*verilator no_inline_task*/
         bit seq0[];
         bit seq1[];
         int unsigned beat_count;
@@ -132,8 +142,8 @@ package itria_model_pkg;
 
             g = k % 2;
             i = k / 2;
-            c0 = g ? seq1[2 * i] : seq0[2 * i];
-            c1 = g ? seq1[2 * i + 1] : seq0[2 * i + 1];
+            c0 = (g == 1) ? seq1[2 * i] : seq0[2 * i];
+            c1 = (g == 1) ? seq1[2 * i + 1] : seq0[2 * i + 1];
             for (int a = 0; a < ANTENNAS; a++)
                 descramble(beats[k][24 * a +: 12], beats[k][24 * a + 12 +: 12], c0, c1,
                            z[i].re[a][g], z[i].im[a][g]);
@@ -145,11 +155,13 @@ package itria_model_pkg;
     // ========================================================================
 
     function automatic int unsigned group_count(int unsigned nprb);
+        /*verilator no_inline_task*/
         return (nprb + GROUP_PRBS - 1) / GROUP_PRBS;
     endfunction
 
     // pilots of one CDM group in the group (6, 12, 18 or 24)
     function automatic int unsigned group_pilots(int unsigned nprb, int unsigned grp);
+        /*verilator no_inline_task*/
         int unsigned prbs;
 
         prbs = nprb - GROUP_PRBS * grp;
@@ -167,6 +179,7 @@ package itria_model_pkg;
                                          input  int unsigned grp,
                                          input  int unsigned n,
                                          output port_power_t power);
+        /*verilator no_inline_task*/
         int base;
 
         base = GROUP_TONES * grp;
@@ -187,11 +200,11 @@ package itria_model_pkg;
                 odd_im = 0;
                 for (int t = 0; t < n; t++) begin
                     if (t % 2 == 0) begin
-                        even_re += z[base + t].re[a][g];
-                        even_im += z[base + t].im[a][g];
+                        even_re += longint'(z[base + t].re[a][g]);
+                        even_im += longint'(z[base + t].im[a][g]);
                     end else begin
-                        odd_re += z[base + t].re[a][g];
-                        odd_im += z[base + t].im[a][g];
+                        odd_re += longint'(z[base + t].re[a][g]);
+                        odd_im += longint'(z[base + t].im[a][g]);
                     end
                 end
 
@@ -209,11 +222,12 @@ package itria_model_pkg;
     function automatic longint unsigned threshold(logic [15:0] thresh,
                                                   logic [15:0] noise,
                                                   int unsigned n);
+        /*verilator no_inline_task*/
         longint unsigned level;
 
-        level = thresh;
-        level = level * noise;
-        level = level * n;
+        level = 64'(thresh);
+        level = level * 64'(noise);
+        level = level * 64'(n);
         return level;
     endfunction
 
@@ -221,6 +235,7 @@ package itria_model_pkg;
     function automatic logic [3:0] detect(port_power_t     power,
                                           logic [3:0]      served,
                                           longint unsigned level);
+        /*verilator no_inline_task*/
         logic [3:0] found;
 
         for (int p = 0; p < 4; p++)
@@ -230,6 +245,7 @@ package itria_model_pkg;
 
     // 0 none, 1 first port, 2 second port, 3 both
     function automatic int active_set(logic [3:0] active, int g);
+        /*verilator no_inline_task*/
         return 2 * int'(active[2 * g + 1]) + int'(active[2 * g]);
     endfunction
 
@@ -237,6 +253,7 @@ package itria_model_pkg;
     function automatic void symbol_powers(input sym_cfg_t    cfg,
                                           ref   logic [95:0] beats[$],
                                           ref   port_power_t power[]);
+        /*verilator no_inline_task*/
         pilot_t z[];
 
         descramble_symbol(cfg, beats, z);
@@ -250,14 +267,16 @@ package itria_model_pkg;
     // ========================================================================
 
     function automatic int unsigned coef_address(int s, int pos, int par, int j);
+        /*verilator no_inline_task*/
         return (s - 1) * 72 + pos * 12 + par * 6 + j;
     endfunction
 
     function automatic int coef_value(logic [31:0] word, int q);
+        /*verilator no_inline_task*/
         logic signed [9:0] c;
 
-        c = q ? word[19:10] : word[9:0];
-        return c;
+        c = (q == 1) ? word[19:10] : word[9:0];
+        return int'(c);
     endfunction
 
     // window of tone t in a group of n pilots
@@ -266,6 +285,7 @@ package itria_model_pkg;
                                    output int w0,
                                    output int pos,
                                    output int par);
+        /*verilator no_inline_task*/
         w0 = t - 2;
         if (w0 > n - TAPS)
             w0 = n - TAPS;
@@ -280,6 +300,7 @@ package itria_model_pkg;
     // ========================================================================
 
     function automatic logic [15:0] round_saturate(longint acc);
+        /*verilator no_inline_task*/
         longint h;
 
         h = (acc + 128) >>> 8;
@@ -299,6 +320,7 @@ package itria_model_pkg;
                                               input int          s,
                                               input int          t,
                                               input int          q);
+        /*verilator no_inline_task*/
         logic [127:0] data;
         int w0;
         int pos;
@@ -333,9 +355,10 @@ package itria_model_pkg;
 
     // a closing beat carries zero data, group and port
     function automatic void close_stream(ref est_beat_t beats[$], input int unsigned last_group);
+        /*verilator no_inline_task*/
         est_beat_t closing;
 
-        if (beats.size() > 0 && beats[$].group == last_group) begin
+        if (beats.size() > 0 && 32'(beats[$].group) == last_group) begin
             beats[$].last = 1'b1;
         end else begin
             closing = '0;
@@ -345,13 +368,14 @@ package itria_model_pkg;
         end
     endfunction
 
-    // one symbol, bit exact; the three outputs are replaced, not appended to
+    // one symbol, outputs replaced rather than appended
     function automatic void run_symbol(input sym_cfg_t     cfg,
                                        ref   logic [95:0]  beats[$],
                                        ref   logic [31:0]  coef[TABLE_WORDS],
                                        ref   est_beat_t    srv[$],
                                        ref   est_beat_t    intf[$],
                                        ref   logic [3:0]   detected[]);
+        /*verilator no_inline_task*/
         pilot_t z[];
         int unsigned groups;
 
@@ -387,8 +411,8 @@ package itria_model_pkg;
                             continue;
                         beat = '0;
                         beat.data = estimate(z, coef, grp, n, g, s, t, q);
-                        beat.group = grp;
-                        beat.port = 2 * g + q;
+                        beat.group = 7'(grp);
+                        beat.port = 2'(2 * g + q);
                         if (cfg.served[2 * g + q])
                             srv.push_back(beat);
                         else
@@ -407,16 +431,18 @@ package itria_model_pkg;
     // ========================================================================
 
     function automatic int round_nearest(real x);
+        /*verilator no_inline_task*/
         if (x >= 0.0)
             return $rtoi(x + 0.5);
         return -$rtoi(0.5 - x);
     endfunction
 
-    // real weights on z of the six taps, per port; inactive port all zero
+    // real tap weights on z, zero for an inactive port
     function automatic void lsq_weights(input  int  s,
                                         input  int  pos,
                                         input  int  par,
                                         output real weight[2][TAPS]);
+        /*verilator no_inline_task*/
         real basis [TAPS][4];
         real system [4][4 + TAPS];
         int  column_port [4];
@@ -433,7 +459,7 @@ package itria_model_pkg;
                     real cover_sign;
 
                     cover_sign = (q == 1 && (par + j) % 2 == 1) ? -1.0 : 1.0;
-                    basis[j][columns] = slope ? cover_sign * (j - 2.5) : cover_sign;
+                    basis[j][columns] = (slope == 1) ? cover_sign * (j - 2.5) : cover_sign;
                 end
                 column_port[columns] = q;
                 column_slope[columns] = slope;
@@ -489,12 +515,13 @@ package itria_model_pkg;
                 weight[q][j] = 0.0;
         for (int r = 0; r < columns; r++)
             for (int j = 0; j < TAPS; j++)
-                weight[column_port[r]][j] += (column_slope[r] ? pos - 2.5 : 1.0) *
+                weight[column_port[r]][j] += ((column_slope[r] == 1) ? pos - 2.5 : 1.0) *
                                              system[r][columns + j] / SQRT2;
     endfunction
 
     // signed 10-bit coefficient of a real weight on z
     function automatic int lsq_coef(real weight);
+        /*verilator no_inline_task*/
         int c;
 
         c = round_nearest(weight * 256.0);
@@ -506,6 +533,7 @@ package itria_model_pkg;
     endfunction
 
     function automatic void lsq_table(ref logic [31:0] coef[TABLE_WORDS]);
+        /*verilator no_inline_task*/
         for (int word = 0; word < TABLE_WORDS; word++)
             coef[word] = '0;
         for (int s = 1; s <= 3; s++) begin
@@ -518,8 +546,8 @@ package itria_model_pkg;
                         logic [9:0] c0;
                         logic [9:0] c1;
 
-                        c0 = lsq_coef(weight[0][j]);
-                        c1 = lsq_coef(weight[1][j]);
+                        c0 = 10'(lsq_coef(weight[0][j]));
+                        c1 = 10'(lsq_coef(weight[1][j]));
                         coef[coef_address(s, pos, par, j)] = {12'd0, c1, c0};
                     end
                 end
@@ -533,17 +561,20 @@ package itria_model_pkg;
 
     // 64-bit LCG, upper half out
     function automatic int unsigned random_word(inout longint unsigned state);
+        /*verilator no_inline_task*/
         state = state * 64'd6364136223846793005 + 64'd1442695040888963407;
         return state[63:32];
     endfunction
 
     function automatic real random_uniform(inout longint unsigned state);
+        /*verilator no_inline_task*/
         return real'(random_word(state)) / 4294967296.0;
     endfunction
 
     // Sum of twelve uniforms, so that every simulator draws the same samples
     // without relying on its own libm.
     function automatic real random_normal(inout longint unsigned state);
+        /*verilator no_inline_task*/
         real sum;
 
         sum = -6.0;
@@ -553,6 +584,7 @@ package itria_model_pkg;
     endfunction
 
     function automatic longint unsigned random_seed(int unsigned seed);
+        /*verilator no_inline_task*/
         longint unsigned state;
 
         state = {seed, ~seed};
@@ -562,6 +594,7 @@ package itria_model_pkg;
 
     // nearest integer, half up, limited to 12 bits
     function automatic logic [11:0] quantize(real x);
+        /*verilator no_inline_task*/
         real v;
         int  q;
 
@@ -583,6 +616,7 @@ package itria_model_pkg;
                                         input real         noise_std,
                                         input int unsigned seed,
                                         ref   logic [95:0] beats[$]);
+        /*verilator no_inline_task*/
         bit seq0[];
         bit seq1[];
         longint unsigned state;
@@ -604,8 +638,8 @@ package itria_model_pkg;
             // r(m) of the CDM group
             g = k % 2;
             i = k / 2;
-            r_re = ((g ? seq1[2 * i] : seq0[2 * i]) ? -1.0 : 1.0) / SQRT2;
-            r_im = ((g ? seq1[2 * i + 1] : seq0[2 * i + 1]) ? -1.0 : 1.0) / SQRT2;
+            r_re = (((g == 1) ? seq1[2 * i] : seq0[2 * i]) ? -1.0 : 1.0) / SQRT2;
+            r_im = (((g == 1) ? seq1[2 * i + 1] : seq0[2 * i + 1]) ? -1.0 : 1.0) / SQRT2;
 
             for (int a = 0; a < ANTENNAS; a++) begin
                 real y_re;
@@ -647,6 +681,7 @@ package itria_model_pkg;
                                          input  int       t,
                                          output real      re,
                                          output real      im);
+        /*verilator no_inline_task*/
         int k;
 
         k = 2 * (GROUP_TONES * grp + t) + p / 2;
@@ -655,3 +690,4 @@ package itria_model_pkg;
     endfunction
 
 endpackage
+// verilator lint_on UNUSEDSIGNAL
