@@ -14,17 +14,36 @@
     "rtl/itria_solver.sv",
     "rtl/itria_est_reader.sv",
     "rtl/itria_ostage.sv",
+    "rtl/itria_apb_bridge.sv",
     "rtl/itria_seq.sv",
     "rtl/itria_llr.sv",
     "rtl/itria_ce.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8138, "target_ns": 0.8138},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "itria_tb",
     "files": [
@@ -54,9 +73,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/itria_model_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/itria_ce_func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/itria_ce_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -80,8 +80,9 @@ later, unchanged. A cycle with ``llr_in_valid`` low passes on as a cycle with
 1.4 APB
 -------
 
-The bridge follows APB3. Every transfer takes at least four wait states while
-it crosses into ``clk`` and back. Bits 1:0 of ``apb_paddr`` are ignored, and
+The bridge follows APB3. Every transfer that reaches the core takes at least
+four wait states while it crosses into ``clk`` and back. An access refused
+while the core is in reset ends after one wait state. Bits 1:0 of ``apb_paddr`` are ignored, and
 ``apb_pstrb`` and ``apb_pprot`` are not provided.
 
 2. Registers
@@ -113,7 +114,7 @@ Access                                           Outcome
 ===============================================  ===================================================
 read or write of CTRL, NPRB, START_PRB,          done; ends without error
 CINIT0, CINIT1, SERVED, THRESH
-write of NPRB with 0 or more than 273            no effect; ends with apb_pslverr
+write of NPRB with bits 8:0 at 0 or over 273     no effect; ends with apb_pslverr
 write of STATUS                                  no effect; ends with apb_pslverr
 read or write of COEF while idle                 done; a read returns bits 19:0 of the word
 read or write of COEF while busy                 no effect, reads 0; ends with apb_pslverr

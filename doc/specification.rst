@@ -231,8 +231,10 @@ back to back.
 3.2 Busy and coefficient table access
 -------------------------------------
 
-``STATUS.BUSY`` is set from the cycle a symbol starts until both streams
-have sent the closing beat of the last started symbol. An APB write or read
+``STATUS.BUSY`` is set at most five cycles after the beat that starts a
+symbol is accepted, and stays set until both streams have sent the closing
+beat of the last started symbol. A table write accepted in those few cycles
+is done, and the symbol's first solve waits for it. An APB write or read
 of the coefficient table while busy ends with ``apb_pslverr`` and has no
 effect. A table write accepted while idle reaches the macro before the first
 solve of any later symbol.
@@ -256,7 +258,8 @@ In scan shift both run at 100 MHz.
 4.1 Core reset
 --------------
 
-``rst_n`` is synchronised into ``clk`` on both edges. The stream handshake
+``rst_n`` is synchronised into ``clk`` by a plain two-stage synchroniser, so
+both its assertion and its release are synchronous. The stream handshake
 flip-flops (``pil_ready``, ``est_srv_valid``, ``est_int_valid``) are cleared
 on the first ``clk`` edge at which the synchronised reset is seen, and the
 logic behind them is reset one cycle later, so every output changes only
@@ -268,23 +271,29 @@ the coefficient-table handshake, but not the contents of the memories.
 ``rst_n`` must stay low for at least 8 ``clk`` cycles with ``clk`` running,
 and every clock gate is held open while the core is in reset.
 
-``rst_n`` is also synchronised into ``pclk``, on both edges. While that copy
-is asserted, from at most three ``pclk`` edges after ``rst_n`` falls until two
-to three edges after it rises, every APB access ends with ``apb_pslverr`` and
+``rst_n`` also reaches ``pclk``. A core reset sets a fence flag in ``clk``
+that is synchronised into ``pclk`` and held until the core has seen the
+``pclk`` copy asserted, so that a legal 8-cycle pulse, shorter than one
+``pclk`` period, is never missed. The ``pclk`` copy is asserted at most two
+``pclk`` edges after ``rst_n`` falls and released two to four edges after it
+rises. While it is asserted, every APB access ends with ``apb_pslverr`` and
 has no effect. An access that ends before the copy is asserted ends
 normally, and a table or register write already passed to the core when
-``rst_n`` falls may or may not have taken effect. After the core leaves reset it
-ignores the APB handshake until the release of the ``pclk`` copy has been
-synchronised back into ``clk``, so that a request raised before the reset is
-never taken as a new one.
+``rst_n`` falls may or may not have taken effect. After the core leaves reset
+it ignores the APB handshake until the fence has cleared and the release of
+the ``pclk`` copy has been synchronised back into ``clk``, so that a request
+raised before the reset is never taken as a new one.
 
 4.2 APB reset
 -------------
 
-``presetn`` is synchronised into ``pclk`` and clears only the APB bridge. A
+``presetn`` is synchronised into ``pclk`` and clears only the APB bridge. It
+must stay low for at least 2 ``pclk`` cycles with ``pclk`` running. A
 transfer already passed to the core completes there, and its acknowledge is
 discarded. The bridge starts no new transfer until the core has withdrawn
-that acknowledge.
+that acknowledge, and waits 3 ``pclk`` cycles after its own reset so that an
+acknowledge still in flight is seen first. A master that is not reset with
+the bridge sees its access restarted, so a write in it may be done twice.
 
 4.3 LLR stages
 --------------

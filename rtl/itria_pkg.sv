@@ -6,7 +6,7 @@ package itria_pkg;
     // sizes
     localparam int ANTENNAS    = 4;
     localparam int RING_SLOTS  = 5;
-    localparam int PILOT_BITS  = 13;
+    localparam int PILOT_BITS  = 14;
     localparam int COEF_BITS   = 10;
     localparam int ACC_BITS    = 25;
     localparam int EST_BITS    = 16;

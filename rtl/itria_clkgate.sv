@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------------
+// itria_clkgate.sv : integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+module itria_clkgate (
+    input  logic clk,
+    input  logic en,
+    input  logic test_en,
+    output logic gclk
+);
+
+    ICGx2_ASAP7_75t_L u_icg (
+        .GCLK (gclk),
+        .ENA  (en),
+        .SE   (test_en),
+        .CLK  (clk)
+    );
+
+endmodule

@@ -1,0 +1,17 @@
+// ----------------------------------------------------------------------------
+// itria_sync.sv : two-flop synchroniser
+// ----------------------------------------------------------------------------
+module itria_sync (
+    input  logic clk,
+    input  logic d,
+    output logic q
+);
+
+    logic meta;
+
+    always_ff @(posedge clk) begin
+        meta <= d;
+        q    <= meta;
+    end
+
+endmodule
