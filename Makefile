@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# Makefile : itria_ce build from RTL to placement
+# ----------------------------------------------------------------------------
+
+DESIGN    := itria_ce
+BUILD     := $(CURDIR)/build/$(DESIGN)
+STAMPS    := $(BUILD)/stamps
+FLOW_WORK := $(BUILD)/flow
+RESULTS   := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS   := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/flow.mk
+
+# ============================================================================
+# Inputs by stage
+# ============================================================================
+
+# The package comes first; memory models are for simulation only.
+RTL_FILES := rtl/itria_pkg.sv \
+             $(filter-out rtl/itria_pkg.sv rtl/fakeram%,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC  := constraints/itria_ce_func.sdc
+
+SYNTH_NETLIST   := $(BUILD)/synth/$(DESIGN).v
+SYNTH_INPUTS    := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/wire_rc.tcl \
+                   flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(wildcard flow/scan_stitch.tcl)
+
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage reruns for a real change and not for a new date.
+define refresh_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(basename $(1))): inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan place cts route finish clean FORCE
+all: place
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha: FORCE
+	$(call refresh_stamp,$@,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	$(call run_synthesis,$(BUILD)/synth,$(FUNC_SDC),$(RTL_FILES))
+
+# ============================================================================
+# Floorplan: outline, pins, macros, fences, taps and power grid
+# ============================================================================
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	$(if $(wildcard flow/scan_swap.tcl),,@echo "floorplan: flow/scan_swap.tcl is missing, flops stay unscanned")
+	$(call refresh_stamp,$@,$(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call run_layout,do-1_synth do-floorplan)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+place: $(BUILD)/place.def $(BUILD)/place_timing.rpt $(BUILD)/place.png
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	$(if $(wildcard flow/scan_stitch.tcl),,@echo "place: flow/scan_stitch.tcl is missing, chains stay open")
+	$(call refresh_stamp,$@,$(PLACE_INPUTS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	rm -f $(RESULTS)/3_*
+	$(call run_layout,do-place)
+
+$(BUILD)/place.def: $(RESULTS)/3_place.odb
+	$(call write_def,$<,$@)
+
+$(BUILD)/place_timing.rpt: $(RESULTS)/3_place.odb flow/report_place.tcl
+	$(call run_layout_script,flow/report_place.tcl,3_report)
+	cp $(REPORTS)/3_place_timing.rpt $@
+
+$(BUILD)/place.png: $(BUILD)/place.def flow/picture.tcl
+	$(call draw_layout,flow/picture.tcl,$<,$@)
+
+# ============================================================================
+# Later stages
+# ============================================================================
+
+cts route finish:
+	@echo "$@: not part of this flow yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)

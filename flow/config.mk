@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# config.mk : flow settings for itria_ce on asap7
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = itria_ce
+export DESIGN_NICKNAME = itria_ce
+export PLATFORM        = asap7
+
+# The flow starts from the synthesized netlist, which the Makefile copies in.
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE      = $(DESIGN_DIR)/../constraints/itria_ce_func.sdc
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# LVT first, so flops, clock gates and clock buffers are LVT.
+export ASAP7_USE_VT = LVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# The fakerams have a typical view only; it stands in at both corners.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns this list after the design's settings, so it is
+# overridden. DFFHQx4 has no scan twin, and flops stay LVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+                                 DFFHQN*_ASAP7_75t_SL
+
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the first synthesis at 52% utilization (cells 4,196.9 um2,
+# macros 4,604.7 um2), 1,968 sites by 590 rows; frozen at RTL freeze.
+export DIE_AREA  = 0 0 108.432 162.0
+export CORE_AREA = 1.08 1.35 107.352 160.65
+
+export IO_CONSTRAINTS      = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan flops replace plain flops once the rows exist.
+export POST_FLOORPLAN_TCL = $(wildcard $(DESIGN_DIR)/scan_swap.tcl)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains are stitched by location once the cells have places.
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(DESIGN_DIR)/scan_stitch.tcl)
+
+export TNS_END_PERCENT = 100

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : layout picture from a DEF
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach memory {fakeram7_128x64 fakeram_256x64 fakeram7_256x32} {
+    read_lef $platform/$memory.lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Cells and macros without the supply grid, which would hide them
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(LAYOUT_PICTURE)
