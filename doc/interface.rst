@@ -6,7 +6,9 @@ ITRIA-CE interface
 ========
 
 Every data input is registered before any logic, and every output is driven
-straight from a flip-flop. The ports are listed below by interface.
+straight from a flip-flop. The handshake inputs (``pil_valid``,
+``est_*_ready``, ``llr_in_valid``) drive register and clock-gate enables
+directly. The ports are listed below by interface.
 
 ==================  =====  =====  ======  ================================================
 Port                Dir    Bits   Clock   Function
