@@ -51,6 +51,7 @@
       "model/fakeram_256x64.sv",
       "model/fakeram7_256x32.sv",
       "model/itria_model_pkg.sv",
+      "tb/itria_tb_pkg.sv",
       "tb/itria_tb.sv"
     ],
     "inc": [],

@@ -65,7 +65,9 @@ and for at most 500 cycles at a symbol start.
 --------------------
 
 A beat carries one port at one pilot tone for all four antennas, with I in
-the low 16 bits and Q in the high 16 bits of each antenna's field. A beat
+the low 16 bits and Q in the high 16 bits of each antenna's field. After a
+core reset ``est_*_group``, ``est_*_port``, ``est_*_last`` and
+``est_*_empty`` are 0 until the first beat is offered. A beat
 transfers on a ``clk`` edge at which ``est_*_valid`` and ``est_*_ready`` are
 both 1. Once valid, a beat is held unchanged until it transfers, except
 through a core reset. The two streams are independent, and a stalled sink

@@ -349,7 +349,7 @@ module itria_ce (
         .rdata     (coef_word)
     );
 
-    assert property (@(posedge clk) disable iff (rst) !(seq_coef_ce & sol_coef_re));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(seq_coef_ce & sol_coef_re));
 
     // ------------------------------------------------------------------------
     // LLR bus

@@ -333,8 +333,8 @@ module itria_edet
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
-    assert property (@(posedge clk) disable iff (rst) ing_z_valid |-> edet_ready);
-    assert property (@(posedge clk) disable iff (rst) group_done |-> (queue_count != 3'd5) || desc_pop);
-    assert property (@(posedge clk) disable iff (rst) desc_pop |-> desc_valid);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ing_z_valid |-> edet_ready);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) group_done |-> (queue_count != 3'd5) || desc_pop);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) desc_pop |-> desc_valid);
 
 endmodule

@@ -309,7 +309,7 @@ module itria_est_reader (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    assert property (@(posedge clk) disable iff (rst) !(fetch_valid_3 & hold_valid[hold_write] & ~(pop & (hold_read == hold_write))));
-    assert property (@(posedge clk) disable iff (rst) !(read_grant & ~read_want));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fetch_valid_3 & hold_valid[hold_write] & ~(pop & (hold_read == hold_write))));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_grant & ~read_want));
 
 endmodule

@@ -537,12 +537,12 @@ module itria_ingest (
     // registers still hold the values of its cycle when it leaves. The FIFO
     // could only be full ahead of it with the last two beats of a symbol,
     // and the even one of those never stalls.
-    assert property (@(posedge clk) disable iff (rst) (input_full & frame_start) |-> input_leave);
-    assert property (@(posedge clk) disable iff (rst) start_taken |-> ~capture_frozen);
-    assert property (@(posedge clk) disable iff (rst) start_taken |-> (capture_nprb != 9'd0));
-    assert property (@(posedge clk) disable iff (rst) head_begin |-> head_start);
-    assert property (@(posedge clk) disable iff (rst) consume |-> ~head_start | (tone == 5'd0 && group_index == 7'd0 && !parity));
-    assert property (@(posedge clk) disable iff (rst) ~(slot_take & (free_slots == 3'd0)));
-    assert property (@(posedge clk) disable iff (rst) ~(pil_slot_release & (free_slots == 3'd5)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (input_full & frame_start) |-> input_leave);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) start_taken |-> ~capture_frozen);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) start_taken |-> (capture_nprb != 9'd0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) head_begin |-> head_start);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) consume |-> ~head_start | (tone == 5'd0 && group_index == 7'd0 && !parity));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(slot_take & (free_slots == 3'd0)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(pil_slot_release & (free_slots == 3'd5)));
 
 endmodule

@@ -294,6 +294,6 @@ module itria_ostage
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    assert property (@(posedge clk) disable iff (rst) !(grp_done_valid & |(write_slot & entry_valid)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(grp_done_valid & |(write_slot & entry_valid)));
 
 endmodule

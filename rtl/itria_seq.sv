@@ -347,13 +347,13 @@ module itria_seq (
     end
 
     // at most 15 symbols in flight, no close without a symbol
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (sym_start & ~srv_close) |-> (started - srv_closed) != 4'd15);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (sym_start & ~int_close) |-> (started - int_closed) != 4'd15);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (srv_close & ~sym_start) |-> started != srv_closed);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (int_close & ~sym_start) |-> started != int_closed);
 
 endmodule

@@ -596,7 +596,7 @@ module itria_solver
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    assert property (@(posedge clk) disable iff (rst) !(read_middle & (read_start | preload_busy)));
-    assert property (@(posedge clk) disable iff (rst) !(est_slot_release & (est_free == 3'(RING_SLOTS))));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_middle & (read_start | preload_busy)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(est_slot_release & (est_free == 3'(RING_SLOTS))));
 
 endmodule
