@@ -72,7 +72,11 @@ transfers on a ``clk`` edge at which ``est_*_valid`` and ``est_*_ready`` are
 both 1. Once valid, a beat is held unchanged until it transfers, except
 through a core reset. The two streams are independent, and a stalled sink
 stalls only its own stream until the estimate ring fills, then the solver
-and ingest behind it.
+and ingest behind it. The pilot and estimate rings hold five precoding
+groups each, so with both sinks stalled ingest takes at least ten 4-PRB
+groups (480 beats) of a symbol before ``pil_ready`` stays low. The two
+stream readers take the estimate memories in turn, so two streams with the
+same load and ready sinks stay within four beats of each other.
 
 1.3 LLR bus
 -----------

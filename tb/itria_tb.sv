@@ -18,6 +18,13 @@ module itria_tb;
     localparam int  ACCURACY_LSB          = 48;
     localparam int  APB_MIN_WAITS         = 4;
     localparam int  MAX_ERRORS            = 30;
+    localparam int  RING_GROUPS           = 5;
+    localparam int  GROUP_BEATS           = 48;
+
+    // The readers take the estimate buffer in turn, so with equal load and
+    // both sinks ready neither stream gets further ahead than the few beats
+    // that a reader holds.
+    localparam int  BALANCE_LIMIT         = 4;
 
     // ========================================================================
     // Clocks
@@ -180,6 +187,8 @@ module itria_tb;
     int          start_stall_worst = 0;
     int          start_stall_seen = 0;
     longint      llr_checked      = 0;
+    int          balance_worst    = -1;
+    longint      sideband_checked = 0;
 
     function automatic void fail(string text);
         error_count++;
@@ -567,6 +576,7 @@ module itria_tb;
         bit          failed   [2];
         longint      start_cycle;
         longint      close_cycle [2];
+        bit          unbalanced;
     endclass
 
     pilot_symbol  stims [$];
@@ -728,6 +738,7 @@ module itria_tb;
         record.number = symbols_started++;
         record.stim = stim;
         record.start_cycle = cycle;
+        record.unbalanced = 1'b0;
 
         // captured settings
         base.nprb = reg_now[REG_NPRB];
@@ -928,6 +939,27 @@ module itria_tb;
         end
     endfunction
 
+    // streams of a balanced symbol stay level
+    function automatic void check_streams_level();
+        symbol_record record;
+        int lead;
+
+        if (stream_records[0].size() == 0 || stream_records[1].size() == 0)
+            return;
+        record = stream_records[0][0];
+        if (record != stream_records[1][0] || !record.stim.balanced || record.unbalanced)
+            return;
+        lead = record.pos[0] - record.pos[1];
+        lead = lead < 0 ? -lead : lead;
+        if (lead > balance_worst)
+            balance_worst = lead;
+        if (lead > BALANCE_LIMIT) begin
+            record.unbalanced = 1'b1;
+            fail($sformatf("symbol %0d (%s): served beat %0d against interferer beat %0d, apart by more than %0d",
+                           record.number, record.stim.name, record.pos[0], record.pos[1], BALANCE_LIMIT));
+        end
+    endfunction
+
     // ========================================================================
     // Pilot source
     // ========================================================================
@@ -1058,6 +1090,7 @@ module itria_tb;
 
     bit     core_reset_watch = 1'b0;
     bit     core_reset_clear = 1'b0;
+    bit     sideband_idle [2] = '{0, 0};
     longint reset_fall_cycle = 0;
     int     reset_edges_low  = 0;
     bit     checks_on        = 1'b0;
@@ -1156,6 +1189,18 @@ module itria_tb;
                                    stream_name[s], beat_text(held_beat[s]), valid[s], beat_text(beat[s])));
                 held_valid[s] = valid[s] && !ready[s];
                 held_beat[s] = beat[s];
+
+                // sideband at 0 from the end of a core reset to the first beat
+                if (valid[s])
+                    sideband_idle[s] = 1'b0;
+                if (sideband_idle[s] && rst_n) begin
+                    sideband_checked++;
+                    if ({beat[s].group, beat[s].port, beat[s].last, beat[s].empty} !== '0) begin
+                        fail($sformatf("%s stream after a core reset, before its first beat: group %0d port %0d last %0d empty %0d",
+                                       stream_name[s], beat[s].group, beat[s].port, beat[s].last, beat[s].empty));
+                        sideband_idle[s] = 1'b0;
+                    end
+                end
             end
         end
 
@@ -1181,6 +1226,8 @@ module itria_tb;
         for (int s = 0; s < 2; s++)
             if (checks_on && valid[s] && ready[s])
                 take_estimate(s, beat[s]);
+        if (checks_on)
+            check_streams_level();
 
         // LLR bus, out two cycles after in
         llr_now = '{valid: llr_in_valid, tag: llr_in_tag, data: llr_in_data};
@@ -1259,6 +1306,11 @@ module itria_tb;
                      test_name, truth_estimates, truth_worst);
         if (start_stall_seen > 0)
             $display("%s: longest pil_ready stall at an idle symbol start %0d cycles", test_name, start_stall_worst);
+        if (balance_worst >= 0)
+            $display("%s: streams of a balanced symbol at most %0d beats apart", test_name, balance_worst);
+        if (sideband_checked == 0)
+            fail("no sideband was compared after a reset");
+        $display("%s: %0d stream cycles compared with a zero sideband after reset", test_name, sideband_checked);
         $display("%s: %0d LLR cycles compared", test_name, llr_checked);
         finished = 1'b1;
         if (error_count == 0)
@@ -1293,6 +1345,7 @@ module itria_tb;
         @(posedge clk);
         #0.3;
         rst_n = 1'b1;
+        sideband_idle = '{1, 1};
         pclk_cycles(6);
         checks_on = 1'b1;
     endtask
@@ -1315,6 +1368,7 @@ module itria_tb;
         #0.3;
         rst_n = 1'b1;
         reset_rise.push_back($realtime);
+        sideband_idle = '{1, 1};
         note("rst_n rises");
     endtask
 
@@ -1533,6 +1587,29 @@ module itria_tb;
             fail($sformatf("stimulus %s holds a pilot that 12-bit samples cannot carry", stim.name));
     endfunction
 
+    // closing rule of spec 2.8 that a symbol is meant to exercise
+    localparam int SHAPE_CLOSING_ONLY = 0;
+    localparam int SHAPE_CLOSING_AFTER = 1;
+    localparam int SHAPE_LAST_ESTIMATE = 2;
+
+    function automatic void check_shape(pilot_symbol stim, int s, int shape);
+        expectation own;
+        int size;
+        int seen;
+
+        own = new();
+        own.compute(stim.cfg, stim.beats, lsq);
+        size = own.beats[s].size();
+        if (size == 1 && own.beats[s][0].empty)
+            seen = SHAPE_CLOSING_ONLY;
+        else if (own.beats[s][size - 1].empty)
+            seen = SHAPE_CLOSING_AFTER;
+        else
+            seen = SHAPE_LAST_ESTIMATE;
+        if (seen != shape)
+            fail($sformatf("stimulus %s closes its %s stream with shape %0d, meant %0d", stim.name, stream_name[s], seen, shape));
+    endfunction
+
     // ------------------------------------------------------------------------
     // Three full-band symbols back to back
     // ------------------------------------------------------------------------
@@ -1578,6 +1655,35 @@ module itria_tb;
     // ------------------------------------------------------------------------
     // Gaps on the source and stalls on both sinks
     // ------------------------------------------------------------------------
+
+    // all four ports active in every group
+    function automatic void check_four_active(pilot_symbol stim);
+        expectation own;
+
+        own = new();
+        own.compute(stim.cfg, stim.beats, lsq);
+        for (int grp = 0; grp < own.detected.size(); grp++)
+            if ((stim.cfg.served | own.detected[grp]) != 4'b1111)
+                fail($sformatf("stimulus %s group %0d has active ports %04b, not all four", stim.name, grp,
+                               stim.cfg.served | own.detected[grp]));
+    endfunction
+
+    // ingest has taken no beat for quiet cycles in a row
+    task automatic wait_ingest_stalled(int quiet, int limit);
+        longint taken;
+        int     still;
+        int     waited;
+
+        taken = pilots_taken;
+        still = 0;
+        for (waited = 0; waited < limit && still < quiet; waited++) begin
+            @(posedge clk);
+            still = pilots_taken == taken ? still + 1 : 0;
+            taken = pilots_taken;
+        end
+        if (still < quiet)
+            fail($sformatf("ingest still takes beats after %0d cycles with both sinks stalled", limit));
+    endtask
 
     task automatic run_stalls();
         pilot_symbol list [$];
@@ -1645,6 +1751,29 @@ module itria_tb;
             sink_force = '{-1, -1};
             wait_idle(20000);
         end
+
+        // Both sinks stalled: the estimate ring and then the pilot ring fill
+        // before ingest stops. On release both streams drain in turn.
+        cfg = make_cfg(48, 5, 31'h0314_1592, 31'h0271_8281, 4'b0101, 16'd512, 16'd5);
+        stim = new("both sinks stalled", cfg);
+        plant_range(stim, 0, 0, 11, 500.0, 0.3);
+        plant_range(stim, 2, 0, 11, 500.0, 0.3);
+        plant_range(stim, 1, 0, 11, 300.0, 0.3);
+        plant_range(stim, 3, 0, 11, 300.0, 0.3);
+        stim.synthesize(rng, 6.0);
+        stim.balanced = 1'b1;
+        check_four_active(stim);
+        configure(cfg);
+        sink_force = '{0, 0};
+        void'(send(stim, 0));
+        wait_ingest_stalled(1500, 20000);
+        note($sformatf("both sinks stalled: ingest stops after %0d beats of the symbol", frame_index));
+        if (frame_index < 2 * RING_GROUPS * GROUP_BEATS)
+            fail($sformatf("ingest stops after %0d beats with both sinks stalled, fewer than the %0d that two rings of %0d groups hold",
+                           frame_index, 2 * RING_GROUPS * GROUP_BEATS, RING_GROUPS));
+        sink_force = '{1, 1};
+        wait_idle(20000);
+        sink_force = '{-1, -1};
     endtask
 
     // ------------------------------------------------------------------------
@@ -1663,6 +1792,21 @@ module itria_tb;
         apb_result_t  result;
         logic [31:0]  data;
         bit           error;
+        pilot_symbol  closing;
+
+        // A symbol with no estimate leaves both streams on a closing beat,
+        // whose last and empty flags the next reset must clear.
+        cfg = make_cfg(4, 0, 31'h0000_1111, 31'h0000_2222, 4'b0000, 16'd512, 16'd16);
+        closing = truth_symbol("closing beats only", cfg);
+        closing.synthesize(rng, 0.0);
+        check_shape(closing, 0, SHAPE_CLOSING_ONLY);
+        check_shape(closing, 1, SHAPE_CLOSING_ONLY);
+        configure(cfg);
+        enable();
+        void'(send(closing, 0));
+        wait_idle(5000);
+        if (est_srv_empty !== 1'b1 || est_int_empty !== 1'b1)
+            fail("the streams do not rest on an empty closing beat before the reset");
 
         // short pulses while a register write is in the core
         for (int k = 0; k < 5; k++) begin
@@ -1750,8 +1894,8 @@ module itria_tb;
             @(posedge clk);
         gate_open = gate_next;
         wait_idle(30000);
-        if (symbols_started != 3)
-            fail($sformatf("%0d symbols started, expected 3", symbols_started));
+        if (symbols_started != 4)
+            fail($sformatf("%0d symbols started, expected 4", symbols_started));
     endtask
 
     // ------------------------------------------------------------------------
@@ -2061,29 +2205,6 @@ module itria_tb;
     // ------------------------------------------------------------------------
     // Interferers in scattered groups, or none
     // ------------------------------------------------------------------------
-
-    // closing rule of spec 2.8 that a symbol is meant to exercise
-    localparam int SHAPE_CLOSING_ONLY = 0;
-    localparam int SHAPE_CLOSING_AFTER = 1;
-    localparam int SHAPE_LAST_ESTIMATE = 2;
-
-    function automatic void check_shape(pilot_symbol stim, int s, int shape);
-        expectation own;
-        int size;
-        int seen;
-
-        own = new();
-        own.compute(stim.cfg, stim.beats, lsq);
-        size = own.beats[s].size();
-        if (size == 1 && own.beats[s][0].empty)
-            seen = SHAPE_CLOSING_ONLY;
-        else if (own.beats[s][size - 1].empty)
-            seen = SHAPE_CLOSING_AFTER;
-        else
-            seen = SHAPE_LAST_ESTIMATE;
-        if (seen != shape)
-            fail($sformatf("stimulus %s closes its %s stream with shape %0d, meant %0d", stim.name, stream_name[s], seen, shape));
-    endfunction
 
     task automatic run_scattered();
         pilot_symbol list [$];

@@ -202,6 +202,9 @@ package itria_tb_pkg;
         // spurious pil_first inside the symbol
         int          stray_first[$];
 
+        // as many served as interferer beats in every group
+        bit          balanced;
+
         function new(string name, sym_cfg_t cfg);
             int pilots;
 
@@ -220,6 +223,7 @@ package itria_tb_pkg;
                 present[grp] = 4'b0000;
             truth = 1'b0;
             truth_detect = 1'b0;
+            balanced = 1'b0;
         endfunction
 
         // channel of port p in group grp, random phase per antenna
