@@ -403,6 +403,9 @@ dict for {root_net loads} $enable_nets {
   set levels [expr {max($levels, $level)}]
 }
 
+# New buffers join the supply nets
+global_connect
+
 # ----------------------------------------------------------------------------
 # Chain order file
 # ----------------------------------------------------------------------------
