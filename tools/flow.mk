@@ -23,11 +23,17 @@ endef
 # Layout
 # ============================================================================
 
+# laypnr's tree builder spends skew on slack unless -max_skew bounds it. The
+# bound holds the tree and its routing reserve under the 50 ps skew aim, and
+# takes the place of the flow's own tree options.
+LAYOUT_CTS_ARGS := -max_skew 40
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(FLOW_WORK) \
             OPENROAD_EXE=$(LAYOUT_TOOL) \
-            NUM_CORES=$(THREADS)
+            NUM_CORES=$(THREADS) \
+            CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 
 # $(1) flow targets
 define run_layout
