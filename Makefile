@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : itria_ce build from RTL to placement
+# Makefile : itria_ce build from RTL to GDS
 # ----------------------------------------------------------------------------
 
 DESIGN    := itria_ce
@@ -8,6 +8,7 @@ STAMPS    := $(BUILD)/stamps
 FLOW_WORK := $(BUILD)/flow
 RESULTS   := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 REPORTS   := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+FINAL     := $(BUILD)/final
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -27,6 +28,9 @@ SYNTH_INPUTS    := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/wire_rc.tcl \
                    flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.sha flow/route.tcl
+FINISH_INPUTS    = $(STAMPS)/route.sha flow/final_rc.tcl flow/final_report.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a
 # stage reruns for a real change and not for a new date.
@@ -94,12 +98,69 @@ $(BUILD)/place.png: $(BUILD)/place.def flow/picture.tcl
 	$(call draw_layout,flow/picture.tcl,$<,$@)
 
 # ============================================================================
-# Later stages
+# Clock tree and post-tree repair
 # ============================================================================
 
-cts route finish:
-	@echo "$@: not part of this flow yet"
-	@exit 1
+cts: $(BUILD)/cts_timing.rpt
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call refresh_stamp,$@,$(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	rm -f $(RESULTS)/4_*
+	$(call run_layout,do-cts)
+
+$(BUILD)/cts_timing.rpt: $(RESULTS)/4_cts.odb
+	cp $(REPORTS)/4_cts_repair.rpt $@
+
+# ============================================================================
+# Global and detailed routing, fill
+# ============================================================================
+
+route: $(BUILD)/route_timing.rpt
+
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call refresh_stamp,$@,$(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(call run_layout,do-route)
+
+$(BUILD)/route_timing.rpt: $(RESULTS)/5_route.odb
+	cp $(REPORTS)/5_grt_timing.rpt $@
+
+# ============================================================================
+# Final report, GDS, netlist and picture
+# ============================================================================
+
+finish: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BUILD)/final_timing.rpt $(BUILD)/final.png
+
+$(STAMPS)/finish.sha: $(RESULTS)/5_route.odb FORCE
+	$(call refresh_stamp,$@,$(FINISH_INPUTS))
+
+$(RESULTS)/6_final.def: $(STAMPS)/finish.sha
+	rm -f $(RESULTS)/6_*
+	$(call run_layout,do-finish)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(call run_layout,do-gds)
+
+$(FINAL)/$(DESIGN).def: $(RESULTS)/6_final.def
+	mkdir -p $(FINAL)
+	cp $< $@
+	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
+	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN).sdc
+	cp $(RESULTS)/6_final.spef $(FINAL)/$(DESIGN).spef
+
+$(FINAL)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(FINAL)
+	cp $< $@
+
+$(BUILD)/final_timing.rpt: $(RESULTS)/6_final.def
+	cp $(REPORTS)/6_timing.rpt $@
+
+$(BUILD)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	$(call draw_layout,flow/picture.tcl,$<,$@)
 
 clean:
 	rm -rf $(BUILD)

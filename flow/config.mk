@@ -72,3 +72,30 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(DESIGN_DIR)/scan_stitch.tcl)
 
 export TNS_END_PERCENT = 100
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree's own repair is skipped: cts.tcl reads the SDC again on the built
+# tree, so that the port budgets follow it, and repairs from there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(SDC_FILE)
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
+
+# Hold is repaired to 10 ps of slack at both corners, because extraction of
+# the routed wires takes a few ps off the estimate at FF.
+export HOLD_SLACK_MARGIN = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route.tcl
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl

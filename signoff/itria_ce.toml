@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # itria_ce.toml : sign-off configuration of the block
 # ----------------------------------------------------------------------------
-include = "signoff/itria_ce.limits.toml"
+include = ["signoff/itria_ce.limits.toml", "signoff/itria_ce.feeds.toml"]
 design  = "design.json"
 patience = 3
 
@@ -44,4 +44,30 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 scheme = "synchroniser"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "reset pins, synchronised on both edges into each clock domain"
+reason = "reset pins, each taken into its domain by a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_seq.u_bridge.req", "u_seq.ack", "u_seq.fence", "u_seq.u_bridge.core_down"]
+reason = "four-phase APB handshake and the core-reset fence, each a level held until seen across"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_seq.u_bridge.req_addr", "u_seq.u_bridge.req_wdata", "u_seq.u_bridge.req_write"]
+reason = "request fields held in pclk while the request is high, taken in clk after its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_seq.ack_rdata", "u_seq.ack_error"]
+reason = "acknowledge fields held in clk while the acknowledge is high, taken in pclk after its synchroniser"
+
+# Netlist structure
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[31]"]
+reason = "no register has bit 31, so it always reads 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[31]"]
+reason = "accesses are word aligned, so address bits 1:0 are ignored, and no register has bit 31"
