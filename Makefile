@@ -166,6 +166,56 @@ clean:
 	rm -rf $(BUILD)
 
 # ============================================================================
+# Hand-off views: abstract and timing models by corner
+# ============================================================================
+
+include tools/views.mk
+
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_SDC     := $(VIEWS)/$(DESIGN)_views.sdc
+PAIR         := $(BUILD)/pair
+PAIR_INPUTS  := tests/pair/itria_pair.v tests/pair/itria_pair.sdc tests/pair/pair_timing.tcl
+
+.PHONY: views check-abutment check-pair
+
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+# The views are written without driving cells, because the one on the clock
+# port would enter every arc.
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/views/abstract.tcl
+	$(call write_abstract,$@)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC) flow/views/timing_model.tcl
+	$(call write_timing_view,$*,$(VIEW_SDC),$@)
+
+# ============================================================================
+# Abutment and boundary timing of two instances
+# ============================================================================
+
+check-abutment: $(VIEWS)/$(DESIGN).lef tests/pair/check_abutment.py tests/pair/place_pair.tcl
+	python3 tests/pair/check_abutment.py $<
+	$(call place_pair,$<,$(PAIR)/itria_pair.def)
+
+$(PAIR)/itria_pair.spef: $(FINAL)/$(DESIGN).def tests/pair/itria_pair.v tests/pair/join_spef.py
+	mkdir -p $(PAIR)
+	python3 tests/pair/join_spef.py tests/pair/itria_pair.v $(FINAL)/$(DESIGN).spef $@
+
+$(PAIR)/flat_%.txt: $(PAIR)/itria_pair.spef $(PAIR_INPUTS)
+	$(call time_pair,flat,$*,$@,PAIR_NETLIST=$(FINAL)/$(DESIGN).v PAIR_SPEF=$<)
+
+$(PAIR)/model_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(PAIR)/flat_%.txt $(PAIR_INPUTS)
+	$(call time_pair,model,$*,$@,PAIR_MODEL=$< PAIR_REFERENCE=$(PAIR)/flat_$*.txt)
+
+check-pair: $(foreach corner,$(VIEW_CORNERS),$(PAIR)/flat_$(corner).txt $(PAIR)/model_$(corner).txt) \
+            tests/pair/compare_boundary.py
+	python3 tests/pair/compare_boundary.py $(PAIR) $(VIEW_CORNERS)
+
+# ============================================================================
 # Checks and continuous integration
 # ============================================================================
 

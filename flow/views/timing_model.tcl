@@ -1,0 +1,195 @@
+# ----------------------------------------------------------------------------
+# timing_model.tcl : Liberty view of the routed block at one corner
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Corner libraries
+# ============================================================================
+
+# Only the corner of the view is loaded, or every arc takes the slow
+# clock-to-output.
+set corner $::env(VIEW_CORNER)
+foreach file $::env(VIEW_LIB_FILES) {
+    read_liberty $file
+}
+
+# ============================================================================
+# Routed block, parasitics and constraints
+# ============================================================================
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The constraints carry the sign-off derates and have no driving cells, whose
+# delay on the clock port would enter every arc.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Extracted model
+# ============================================================================
+
+set raw_model $::env(VIEW_LIBERTY).raw
+write_timing_model -library_name itria_ce_$corner -cell_name itria_ce $raw_model
+
+set in [open $raw_model]
+set lines [split [read $in] \n]
+close $in
+
+# Output pins with clock arcs, their related clock and own capacitance
+set outputs {}
+set pin ""
+foreach line $lines {
+    if {[regexp {^    pin\("(.*)"\) \{$} $line -> name]} {
+        set pin $name
+        set output 0
+        set related ""
+        set capacitance 0
+    } elseif {$pin eq ""} {
+        continue
+    } elseif {[regexp {^      direction : output;} $line]} {
+        set output 1
+    } elseif {[regexp {^      capacitance : ([-0-9.e]+);} $line -> value]} {
+        set capacitance $value
+    } elseif {[regexp {^        related_pin : "(.*)";} $line -> clock]} {
+        set related $clock
+    } elseif {$output && [regexp {timing_type : (\w+);} $line -> type]} {
+        if {$type ne "rising_edge"} {
+            error "views: output $pin has a $type arc, which is not measured"
+        }
+        dict set outputs $pin [list $related $capacitance]
+    } elseif {[regexp {^    \}$} $line]} {
+        set pin ""
+    }
+}
+if {![dict size $outputs]} {
+    error "views: no clock-to-output arc found in $raw_model"
+}
+
+# ============================================================================
+# Clock-to-output arcs by measurement
+# ============================================================================
+
+# write_timing_model leaves the derates out of clock-to-output arcs (up to
+# 20 ps short at SS), and an output whose driver also drove a scan output came
+# out 177 ps late. These arcs are measured on the derated block instead, over
+# the clock slew and the load beyond the pin's own capacitance.
+set clock_slews {0 20 40 80 160 320}
+set loads       {0 1 2 4 8 16 32 64 96}
+
+proc measure_outputs {ports} {
+    global clock_slews loads arrivals transitions
+    foreach slew $clock_slews {
+        set_input_transition $slew [get_ports {clk pclk}]
+        foreach load $loads {
+            set_load $load $ports
+            foreach port $ports {
+                set name [get_full_name $port]
+                foreach side {max min} {
+                    foreach edge {rise fall} {
+                        dict lappend arrivals $name,$side,$edge [get_property $port arrival_${side}_${edge}]
+                        if {$slew == 0} {
+                            dict lappend transitions $name,$side,$edge [get_property $port slew_${side}_${edge}]
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+
+# A scan output can share its driver with a functional output, as scan_out[0]
+# did with llr_out_data[3], so the scan outputs are swept last and keep their
+# constraint loads while the others are measured.
+set arrivals    {}
+set transitions {}
+set scan_ports  {}
+set other_ports {}
+foreach name [dict keys $outputs] {
+    if {[string match scan_out* $name]} {
+        lappend scan_ports [get_ports $name]
+    } else {
+        lappend other_ports [get_ports $name]
+    }
+}
+measure_outputs $other_ports
+measure_outputs $scan_ports
+
+# ============================================================================
+# Model with the measured arcs
+# ============================================================================
+
+proc table_rows {values width} {
+    foreach value $values {
+        if {![string is double -strict $value] || abs($value) > 1e9} {
+            error "views: an output arc was not timed ($value)"
+        }
+    }
+    set rows {}
+    for {set start 0} {$start < [llength $values]} {incr start $width} {
+        set row [lmap value [lrange $values $start [expr {$start + $width - 1}]] { format %.2f $value }]
+        lappend rows "\"[join $row ,]\""
+    }
+    return [join $rows ", \\\n          "]
+}
+
+# Early times go in the group with an sdf_cond, as in the extracted model, so a
+# timer takes the smaller group for hold and the larger one for setup.
+proc timing_group {name related capacitance side} {
+    global clock_slews loads arrivals transitions
+    set index [join [lmap load $loads { format %.4f [expr {$load + $capacitance}] }] ,]
+    set group "      timing() \{\n        related_pin : \"$related\";\n        timing_type : rising_edge;\n"
+    if {$side eq "min"} {
+        append group "        sdf_cond : \"1'b1\";\n"
+    }
+    foreach edge {rise fall} {
+        append group "        cell_$edge\(clock_to_output\) \{\n"
+        append group "          index_1(\"[join $clock_slews ,]\");\n"
+        append group "          index_2(\"$index\");\n"
+        append group "          values([table_rows [dict get $arrivals $name,$side,$edge] [llength $loads]]);\n"
+        append group "        \}\n"
+        append group "        ${edge}_transition\(output_slew\) \{\n"
+        append group "          index_1(\"$index\");\n"
+        append group "          values([table_rows [dict get $transitions $name,$side,$edge] [llength $loads]]);\n"
+        append group "        \}\n"
+    }
+    append group "      \}"
+    return $group
+}
+
+# Output timing groups replaced, the rest kept as extracted
+set out [open $::env(VIEW_LIBERTY) w]
+set pin ""
+set skipping 0
+foreach line $lines {
+    if {[regexp {^  cell \(} $line]} {
+        puts $out "  lu_table_template(clock_to_output) \{"
+        puts $out "    variable_1 : input_net_transition;"
+        puts $out "    variable_2 : total_output_net_capacitance;"
+        puts $out "  \}"
+        puts $out "  lu_table_template(output_slew) \{"
+        puts $out "    variable_1 : total_output_net_capacitance;"
+        puts $out "  \}"
+    }
+    if {[regexp {^    pin\("(.*)"\) \{$} $line -> name]} {
+        set pin [expr {[dict exists $outputs $name] ? $name : ""}]
+    } elseif {$pin ne "" && $line eq "      timing() \{"} {
+        set skipping 1
+        continue
+    } elseif {$skipping} {
+        if {$line eq "      \}"} {
+            set skipping 0
+        }
+        continue
+    } elseif {$pin ne "" && $line eq "    \}"} {
+        lassign [dict get $outputs $pin] related capacitance
+        puts $out [timing_group $pin $related $capacitance min]
+        puts $out [timing_group $pin $related $capacitance max]
+        set pin ""
+    }
+    puts $out $line
+}
+close $out
+file delete $raw_model
+puts "views: itria_ce_$corner with [dict size $outputs] measured output pins"
