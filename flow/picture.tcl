@@ -12,5 +12,15 @@ foreach memory {fakeram7_128x64 fakeram_256x64 fakeram7_256x32} {
 read_def $::env(LAYOUT_DEF)
 
 # Cells and macros without the supply grid, which would hide them
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width 900
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+    set width $::env(LAYOUT_WIDTH)
+}
+
+# Signal wires too for a full picture, cells and macros alone for a small one
+set signals true
+if {[info exists ::env(LAYOUT_CELLS_ONLY)]} {
+    set signals false
+}
+save_image -width $width -display_option "Nets/Signal $signals" -display_option "Nets/Clock $signals" -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(LAYOUT_PICTURE)

@@ -85,3 +85,51 @@ check-scan: $(PLACED_NETLIST)
 # ============================================================================
 
 include tests/reset/reset.mk
+
+# ============================================================================
+# Routed design: clock tree, scan on the final netlist
+# ============================================================================
+
+check-clock: finish
+	tests/clock/run_check.sh $(FINAL)/$(DESIGN).def
+
+check-scan-final: finish
+	SCAN_SIM_COMMAND='$(SCAN_SIM_COMMAND)' \
+	    python3 tests/scan/run_shift.py $(FINAL)/$(DESIGN).v $(RESULTS)/scan_chains.txt $(CHECKS)/scan_final
+
+# ============================================================================
+# Whole sign-off from a clean checkout
+# ============================================================================
+
+# The sign-off command first, then every own script; all run, and the
+# target fails if any of them failed.
+SIGNOFF_STEPS := signoff-run check-clock check-scan-final check-floorplan check-reset \
+                 check-abutment check-pair check-equivalence
+
+signoff-run: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS)/signoff
+
+signoff: finish views
+	@mkdir -p $(CHECKS)
+	@: > $(CHECKS)/signoff.txt
+	@status=0; passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); status=1; fi; \
+	    printf '%-18s %-4s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/signoff.txt; \
+	done; \
+	echo "==== summary"; \
+	cat $(CHECKS)/signoff.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$status
+
+.PHONY: check-clock check-scan-final signoff-run signoff
+
+# ============================================================================
+# README picture
+# ============================================================================
+
+doc/layout.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	LAYOUT_WIDTH=420 $(call draw_layout,flow/picture.tcl,$<,$(BUILD)/layout.png)
+	cp $(BUILD)/layout.png $@
