@@ -9,9 +9,9 @@ LDPC decoder passes through each of them in two register stages. Pilots
 and APB enter on the west edge, estimates leave on the east edge, and the
 LLR bus enters on the north edge and leaves on the south edge.
 
-Figures marked "not yet measured" are targets or estimates until the
-signed-off layout gives them. The outline follows the floorplan and
-clocking description, section 1.3, and is provisional until RTL freeze.
+The figures below are those of the finished layout and its sign-off,
+unless they are marked as estimates or as not yet measured. The outline is
+derived in the floorplan and clocking description, section 1.3.
 
 1. Block
 ========
@@ -21,15 +21,15 @@ The main physical figures of the macro are listed below.
 =========================  =====================================  ==============================
 Item                       Value                                  Status
 =========================  =====================================  ==============================
-Die                        117.18 x 172.80 um                     provisional
-Instance pitch in column   172.80 um                              provisional
+Die                        108.432 x 162.000 um                   as built
+Instance pitch in column   162.0 um                               as built
 Orientation in column      R0 for every instance                  fixed
 Signal layers              M1 to M7                               fixed
-Supply pins                VDD and VSS, M7 straps                 fixed
-Pins                       west 226, east 282, north and south    fixed
+Supply pins                VDD and VSS, ten M7 straps each        as built
+Pins                       west 226, east 282, north and south    as built
                            265 each
 Supply                     0.7 V typical
-Power at full clock        71 mW (estimate)                       not yet measured
+Power on the workload      67.6 mW at the typical corner          sign-off
 =========================  =====================================  ==============================
 
 2. Abutment
@@ -55,10 +55,10 @@ llr_in_valid           llr_out_valid        44.412
 Each south pin of the north instance therefore touches the north pin of
 the same bit in the instance below, with no routing between them. The
 demapper above the top instance and the decoder below the bottom one must
-bring their LLR pins to the same x and layer, or route to them. The
-positions are provisional until the outline is frozen. The LLR abutment
-check confirms that every south pin matches its north partner in offset
-and layer (not yet measured).
+bring their LLR pins to the same x and layer, or route to them. In the
+layout as built every south pin matches its north partner in offset and
+layer, and two instances placed by abutment touch on all 265 pins (run
+r06).
 
 3. Clocks, resets and scan
 ==========================
@@ -69,11 +69,12 @@ The requirements on the clock, reset and test pins are listed below.
 Pin                 Requirement
 ==================  ====================================================================
 clk                 1228.8 MHz (813.8 ps), entering at the middle of the west edge
+                    (y = 81.132 um)
 pclk                100 MHz, with no phase relation to clk, on the upper west edge
 rst_n               asynchronous at the pin, low for at least 8 clk cycles with clk
                     running. pclk must run as well, because the APB side takes its own
                     copy of rst_n.
-presetn             asynchronous at the pin, low for at least 8 pclk cycles with pclk
+presetn             asynchronous at the pin, low for at least 2 pclk cycles with pclk
                     running
 scan_en, scan_mode  1 in scan shift, 0 in functional mode
 scan_in, scan_out   12 chains, 0 to 10 clocked by clk and 11 by pclk, on the lower west
@@ -81,12 +82,13 @@ scan_in, scan_out   12 chains, 0 to 10 clocked by clk and 11 by pclk, on the low
 ==================  ====================================================================
 
 The chip's clock tree reaches the clk pin of every instance. The block's
-own insertion delay, from the clk pin to its registers, is contained in
-the Liberty views (target 300 ps, limit 350 ps at SS, not yet measured).
-The chip tree must clock each instance pin that much earlier than its own
-registers, so that the mean arrival at the port registers of ITRIA-CE
-matches that of the demapper, the decoder and the other neighbours. The
-block's own target is 30 ps between any port register and that mean.
+insertion delay, from the clk pin to its registers, is contained in the
+Liberty views. At sign-off its mean is 192 ps at SS, against a limit of
+350 ps. The chip tree must clock each instance pin that much earlier than
+its own registers, so that the mean arrival at the port registers of
+ITRIA-CE matches that of the demapper, the decoder and the other
+neighbours. The port registers of the block lie within 5.6 ps of that mean
+(target 30 ps).
 
 The core reset acts on clk as stated in the specification, section 4.1.
 pil_ready and the estimate valids go low on the first clk edge at which the
@@ -98,38 +100,43 @@ bus.
 
 In scan shift both clocks run at 100 MHz, scan_mode holds both
 synchronised resets inactive and opens every clock gate, and the memories
-are held disabled. The chain lengths are known once the chains are stitched
-(not yet measured).
+are held disabled. There are twelve chains: 0 to 10 hold the clk flops,
+657 or 658 each, and chain 11 the 87 pclk flops. Every scan flop has only
+an inverting output, so a chain of odd length inverts.
 
 4. Power
 ========
 
-The block's supply pins are the M7 straps, 0.544 um wide at a pitch of
-10.8 um for each net, over the full core height. The chip's M8 straps must
-cross them at 21.6 um for each net, which gives the feed points of the
-block. The feeds and the shares of the IR budget are given below.
+The block's supply pins are the M7 straps, 0.544 um wide, ten for each net
+at a pitch of 10.8 um, over the full core height. Their centres are at
+x = 4.168 + 10.8 n um for VDD and x = 3.080 + 10.8 n um for VSS
+(n = 0 to 9). The modem's M8 straps must cross them from east to west at
+16.2 um for each net, and every crossing of two straps of the same net is a
+feed point of the block. The feeds and the shares of the IR budget are
+given below.
 
-===============================  ======================================  ====================
+===============================  ======================================  ===================================
 Item                             Value                                   Status
-===============================  ======================================  ====================
-M8 pitch for each net            21.6 um                                 required
-VDD strap positions              y = 5.4 + 21.6 n um, n = 0 to 7         from the south edge
-VSS strap positions              y = 16.2 + 21.6 n um, n = 0 to 7        from the south edge
-Feeds for each net               at least 80                             provisional
-Current for each net             101 mA                                  estimate
-Current per feed                 1.3 mA mean, 1.9 mA over the lanes      estimate
+===============================  ======================================  ===================================
+M8 pitch for each net            16.2 um                                 required
+VDD strap positions              y = 4.05 + 16.2 n um, n = 0 to 9        from the south edge
+VSS strap positions              y = 12.15 + 16.2 n um, n = 0 to 9       from the south edge
+Feeds for each net               100                                     as built
+Current for each net             96.6 mA at 67.6 mW and 0.7 V            sign-off power, workload
+Current per feed                 0.97 mA mean                            largest feed not yet measured
 Static drop, whole path          3% (21 mV) on each rail                 specification limit
-Block grid share                 2% (14 mV), estimated at 1.0% at most   not yet measured
+Block grid share                 2% (14 mV)                              to be measured with the M8 feed
+                                                                         points
 Modem grid share                 1% (7 mV), bumps to the M7 feeds        for the chip
-===============================  ======================================  ====================
+===============================  ======================================  ===================================
 
-The instance pitch is eight times the M8 pitch, so each instance of a
-column sees the same feeds when the column starts on the chip's strap grid.
-A column of four draws about 405 mA on each rail, at a density of about
-3.5 W/mm2, and the modem grid must bring that current to the feeds within
-its 1% share. The block figures rest on the power estimate in the
-floorplan and clocking description, section 8.1, until the sign-off power
-and IR runs replace them.
+The instance pitch of 162.0 um is ten M8 pitches, so every instance
+of a column sees the same feeds when the column starts on the chip's strap
+grid. Fed over all its M7 pins instead of the feed points, the block grid
+drops 0.65% at sign-off. A column of four draws about 386 mA on each rail,
+at a density of about 3.85 W/mm2, and the modem grid must bring that
+current to the feeds within its 1% share. The grid and its IR analyses are
+described in the floorplan and clocking description, section 8.
 
 5. LLR bus
 ==========
@@ -164,29 +171,29 @@ The minimum input and output delays are 0 on every port (design review,
 R11). On the LLR bus this means that each side carries its own hold.
 ITRIA-CE repairs hold at its LLR inputs against a neighbour whose output
 changes at the mean clock arrival, and its LLR outputs change no earlier
-than that arrival. A
-neighbour must do the same, so it needs no hold margin from ITRIA-CE and
-gives none. Between two abutted instances this rests only on the flat
+than that arrival. A neighbour must do the same, so it needs no hold margin
+from ITRIA-CE and gives none. Between two abutted instances this rests only on the flat
 timing of the pair (section 8), because their clock trees share nothing
 below the chip's tree.
 
 7. Views
 ========
 
-The hand-off views are listed below. Every timing figure that involves a
-memory read rests on the typical-only memory model and is an estimate.
+The hand-off views are listed below. Every timing figure through a memory,
+in these notes and in the views, rests on the typical-only memory model and
+is an estimate.
 
 =========  ======================================================================  ================
 View       Content                                                                 Status
 =========  ======================================================================  ================
-GDS        the signed-off layout, with cells and memories merged                   not yet built
-LEF        abstract with pins on M4 and M5, supply pins on M7, obstruction of      not yet built
+GDS        the finished layout, with cells and memories merged                     built
+LEF        abstract with pins on M4 and M5, supply pins on M7, obstruction of      built
            M1 to M7
-Liberty    one view at each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF    not yet built
+Liberty    one view at each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF    built
            (0.77 V, 0 C)
-Netlist    routed Verilog netlist with scan chains and clock tree                  not yet built
-SPEF       parasitics extracted from the routed layout                             not yet built
-SDC        constraints of the functional and shift modes, with the port budgets    not yet built
+Netlist    routed Verilog netlist with scan chains and clock tree                  built
+SPEF       parasitics extracted from the routed layout                             built
+SDC        constraints of the functional and shift modes, with the port budgets    built
 =========  ======================================================================  ================
 
 Each Liberty view is written in a session with its corner alone, from
@@ -206,5 +213,24 @@ netlists with the SPEF of each read onto its instance. The second uses the
 Liberty views of both instances, with no derate added to them. Every path
 that crosses an instance boundary, the LLR link between the instances
 included, must have the same slack in both within 10 ps. The flat timing
-also checks setup at SS and hold at FF on the link itself. The results are
-not yet measured.
+also checks setup at SS and hold at FF on the link itself. The clock port
+of the pair feeds both instances with no wire and no driving cell, which is
+the condition the views were written under.
+
+The results of run r06 are listed below (1,795 setup and 1,791 hold
+boundary pins at each corner).
+
+======  ======  ===========================  ==========================
+Corner  Check   Worst view minus flat (ps)   Worst LLR link slack (ps)
+======  ======  ===========================  ==========================
+SS      setup   -6.46                        498.5
+SS      hold    +4.17                        131.1
+TT      setup   -4.54                        584.9
+TT      hold    +3.85                        86.2
+FF      setup   -3.54                        631.1
+FF      hold    +3.61                        61.5
+======  ======  ===========================  ==========================
+
+The clock-to-output arcs of the views are measured on the derated block,
+since the router's own model leaves the derate out of them. Output slews
+were measured at zero clock slew only.

@@ -4,7 +4,7 @@ r01: first synthesis and lane count
 
 The full RTL was synthesised at the slow corner with every unit at its
 final width and all nine memories. Synthesis gave 26,568 cells in the
-first run and 26,666 (7,333 registers, 84 clock gates) once the last unit
+first run and 26,666 (7,333 registers, 84 clock gates; 26,657 after the last unit changes) once the last unit
 files had settled, against the 48,000 placed cells of the statement of
 work. The synthesis estimate met the 813.8 ps clock with 1 ps to spare.
 
