@@ -407,7 +407,7 @@ Analysis                     Power            Sources              Static drop
 Flow, M5 at 5.4 um           about 100 mW     M7 straps            2.3%
 Flow, M5 at 2.7 um           about 100 mW     M7 straps            1.20%
 Sign-off                     67.6 mW          all M7 pins          0.65%
-Sign-off                     67.6 mW          M8 feed points       to be measured with the M8 feed points
+Sign-off                     67.6 mW          M8 feed points       0.90% (6.3 mV), run r07
 ===========================  ===============  ===================  ======================================
 
 The flow's analyses take an assumed activity, and the sign-off ones the

@@ -125,8 +125,7 @@ Feeds for each net               100                                     as buil
 Current for each net             96.6 mA at 67.6 mW and 0.7 V            sign-off power, workload
 Current per feed                 0.97 mA mean                            largest feed not yet measured
 Static drop, whole path          3% (21 mV) on each rail                 specification limit
-Block grid share                 2% (14 mV)                              to be measured with the M8 feed
-                                                                         points
+Block grid share                 2% (14 mV)                              0.90% (6.3 mV) measured, run r07
 Modem grid share                 1% (7 mV), bumps to the M7 feeds        for the chip
 ===============================  ======================================  ===================================
 

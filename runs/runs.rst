@@ -16,6 +16,7 @@ r03   17bc0b6     route         +10.4   0      +10.0   0         0      5,422   
 r04   17bc0b6     sign-off      +17.6   0      +8.3    0         0      5,422     r04_first_signoff.rst
 r05   5d1a59a     CI trial      +13.4   0      ..      ..        ..     4,241     r05_ci_supply_pins.rst
 r06   6df7c2d     views, pair   ..      ..     ..      ..        ..     ..        r06_views_and_pair.rst
+r07   a0ffbea     sign-off      +17.6   0      +8.3    0         0      5,422     r07_signoff_feeds.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The

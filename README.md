@@ -31,7 +31,7 @@ models and are estimates.
 | Clock skew at SS | <= 80 ps (target 50) | 26 ps (own check), 12 ps (sign-off) | r03, r04 |
 | Full-band symbol | <= 20,000 cycles | 19,656 cycles (16.0 us) | bench workload |
 | SLVT share | <= 32% of cells | 8.4% | r03 |
-| Static IR drop per rail | <= 3% (block design target 2%) | 0.65% fed over all M7 pins; with M8 feed points: open | r04 |
+| Static IR drop per rail | <= 3% (block design target 2%) | 0.90% fed at the 100 M8 crossings per net | r07 |
 | Outline, aspect about 1.5 at 52% | | 108.432 x 162.0 um, 52.4% at floorplan, 59.8% final | r01, r04 |
 | Pin edges and layers, routing on M1 to M7 | | pass (floorplan check, sign-off routing) | r04 |
 | Router and deck DRC, LVS | 0 | 0, pass | r04 |
