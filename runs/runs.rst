@@ -17,6 +17,7 @@ r04   17bc0b6     sign-off      +17.6   0      +8.3    0         0      5,422   
 r05   5d1a59a     CI trial      +13.4   0      ..      ..        ..     4,241     r05_ci_supply_pins.rst
 r06   6df7c2d     views, pair   ..      ..     ..      ..        ..     ..        r06_views_and_pair.rst
 r07   a0ffbea     sign-off      +17.6   0      +8.3    0         0      5,422     r07_signoff_feeds.rst
+r08   7ff8b7b     sign-off      +17.6   0      +8.3    0         0      5,422     r08_clean_signoff.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The

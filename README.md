@@ -15,12 +15,11 @@ east.
 
 ## Status
 
-The block is not signed off yet. Every layout, timing and deck check of the
-sign-off command passes on the routed design; the open items are listed in
-`signoff/pending` and below. The figures in the table come from the layout
-built at commit 17bc0b6 (RTL unchanged since), run r04 and the runs after
-it in `runs/`. Figures through the memories rest on the typical-only SRAM
-models and are estimates.
+The block is signed off: `make signoff` from a clean checkout of commit
+7ff8b7b gave SIGNOFF PASS and every own check passed (run r08 in
+`runs/`). The figures in the table come from that layout, which is byte
+for byte the one of runs r03 to r08. Figures through the memories rest on
+the typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +30,7 @@ models and are estimates.
 | Clock skew at SS | <= 80 ps (target 50) | 26 ps (own check), 12 ps (sign-off) | r03, r04 |
 | Full-band symbol | <= 20,000 cycles | 19,656 cycles (16.0 us) | bench workload |
 | SLVT share | <= 32% of cells | 8.4% | r03 |
-| Static IR drop per rail | <= 3% (block design target 2%) | 0.90% fed at the 100 M8 crossings per net | r07 |
+| Static IR drop per rail | <= 3% (block design target 2%) | 0.90% fed at the 100 M8 crossings per net | r07, r08 |
 | Outline, aspect about 1.5 at 52% | | 108.432 x 162.0 um, 52.4% at floorplan, 59.8% final | r01, r04 |
 | Pin edges and layers, routing on M1 to M7 | | pass (floorplan check, sign-off routing) | r04 |
 | Router and deck DRC, LVS | 0 | 0, pass | r04 |
@@ -39,14 +38,14 @@ models and are estimates.
 | Pair boundary timing, views against routed netlists | within 10 ps | 6.5 ps worst (SS, TT, FF) | r06 |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.2% | bench |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | bench |
-| Cells | planned 48,000 placed | 26,657 synthesised, 33,710 placed (size corrected, r01) | r04 |
+| Cells | planned 48,000 placed | 26,657 synthesised, 33,710 placed (size corrected, r01) | r08 |
 
 Open:
 
-- The whole sign-off run after the crossing, allowance and feed-point
-  entries (r07) and the recorded figures in `runs/signoff.csv`.
-- The IR drop with the grid fed at the crossings with the modem's M8 straps.
-- The RTL is not frozen yet.
+- The RTL is not frozen yet; the outline proposed for the freeze is the one
+  in use (die 108.432 x 162.0 um, 52.3% starting utilisation of the last
+  synthesis).
+- Hold at FF has 8.3 ps of slack, the thinnest margin of the block.
 
 ## Building
 
