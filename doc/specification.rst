@@ -242,12 +242,25 @@ solve of any later symbol.
 3.3 Throughput
 --------------
 
-A full precoding group takes 288 solver cycles (2 CDM groups, 24 tones, 6
-taps) and a group of ``r`` PRBs takes ``72 r`` cycles when both CDM groups
-are active. A CDM group with an empty active set takes no solver cycles. A
-full-band symbol of 273 PRBs (68 groups of four PRBs and one of one) takes
-19,656 solver cycles, so symbols that follow back to back with the sinks
-ready are spaced by at most 20,000 cycles (16.3 us).
+The solver takes the cycles listed below for one CDM group with a non-empty
+active set. A CDM group with an empty active set takes no solver cycles.
+
+=========  ======  =====  =============
+PRBs       Tones   Steps  Solver cycles
+=========  ======  =====  =============
+1          6       6      36
+2          12      12     72
+3          18      16     96
+4          24      21     126
+=========  ======  =====  =============
+
+A four-PRB group with both CDM groups active therefore takes 252 cycles,
+and 126 when one CDM group is empty. A full-band symbol of 273 PRBs (68
+groups of four PRBs and one of one) takes 68 * 252 + 72 = 17,208 solver
+cycles, or 68 * 126 + 36 = 8,604 with one CDM group empty throughout. The
+solver starts each pass in the cycle after the previous one ends, so
+symbols that follow back to back with the source and sinks ready are spaced
+by exactly these figures (17,208 cycles is 14.0 us).
 
 4. Clocks, resets and modes
 ===========================
@@ -326,7 +339,8 @@ Sequencer         itria_seq        APB3 bridge, handshake into ``clk``, register
 Ingest            itria_ingest     skid buffer, symbol framing, two Gold generators,
                                    descrambling, pilot buffer writes
 Energy detector   itria_edet       E and O sums, power, threshold, active sets
-Solver            itria_solver     window fetch, coefficient broadcast, eight MAC lanes
+Solver            itria_solver     window rings, coefficient broadcast, ten MAC lanes
+                                   in five slots
 Output stage      itria_ostage     rounding, estimate buffer writes, stream readers
 LLR pipeline      itria_llr        two register stages, clock-gated by valid
 ================  ===============  =================================================
@@ -359,8 +373,13 @@ Each macro has a single port, and requests that meet are settled as follows.
 - Pilot buffers: a solver read wins. Ingest writes a word once both pilots
   of an index have arrived, and drops ``pil_ready`` for a cycle when the port
   is taken.
-- Estimate buffers: the solver's write has a fixed slot in every six
-  cycles. The served and interferer readers share the other slots in turn.
+- Estimate buffers: every six cycles hold two write slots, common to the
+  four buffers, and four read slots. The solver's results wait in a
+  two-word queue in front of each buffer and are written in the write slots.
+  A read slot goes to the served or the interferer reader, whichever wants
+  it, and to each in turn when both do. A read returns one tone of one CDM
+  group for all four antennas with both ports, and the reader sends every
+  port of that word that belongs to its stream from the one read.
 - Coefficient table: the sequencer owns the port while the block is idle,
   and the solver while it is busy.
 
@@ -373,17 +392,64 @@ index, its PRB count, both active sets, the served-port mask and a last-group
 flag. The descriptor travels with the group's ring slots through the solver
 and the estimate ring to the stream readers, which use nothing else.
 
-5.4 Solver pipeline
+5.4 Solver schedule
 -------------------
 
-Each pilot tone takes six cycles, one for each tap. The solver reads one
-pilot word per tone into a six-entry window register for each antenna, and
-fills the next pass's window during the last tone of the current pass, so
-passes and groups follow without a gap. The coefficient word is registered
-at the macro and again in four copies, one for each antenna's pair of lanes.
+The ten lanes form five slots of two. A slot takes one (antenna, tone) pair
+of the CDM group being solved, and its two lanes compute ports q = 0 and
+q = 1 from the same pilot, each with one half of the coefficient word. A
+step takes six cycles, one for each tap, and the five slots of a step share
+the coefficient word of each tap, so the table is read once per cycle.
+
+Every (antenna, tone) pair of one CDM group with the same window position
+and parity uses the same coefficient words, so the pairs are taken in
+classes. A pass over a CDM group of ``n`` tones visits the classes below in
+this order. Within a class the pairs are taken in order of tone, then
+antenna 0 to 3, five to a step, and the last step of a class may leave slots
+idle.
+
+=====  ========================  =====  ===
+Order  Tones                     pos    par
+=====  ========================  =====  ===
+1      0                         0      0
+2      1                         1      0
+3      2, 4, ... up to n - 4     2      0
+4      n - 3                     3      0
+5      n - 2                     4      0
+6      n - 1                     5      0
+7      3, 5, ... up to n - 5     2      1
+=====  ========================  =====  ===
+
+For ``n = 6`` the third class holds tone 2 alone and the last class is
+empty. Groups follow in order, and within a group CDM group 0 is solved
+before CDM group 1.
+
+Each antenna has an eight-entry window ring, and pilot index ``i`` of the
+pass is held in entry ``i mod 8``. One pilot buffer address is read from
+all four buffers at once, so the four rings always hold the same indices.
+The solver loads pilots in the order the schedule first needs them, keeps a
+pilot that is already in its entry, and loads an entry only after the last
+tap that uses its old pilot has been issued. A step spans at most two tones
+of its class, ``t`` and ``t + 2``, which use the pilots from
+``w0(t)`` to ``w0(t) + 7``. The change from the last right-edge class to the
+odd interior class reloads up to eight entries during the last step of the
+right edge, and the first class of a pass reloads six during the last step
+of the pass before. No tap is issued before its pilots are in the ring.
+
+The solve of a group starts only when its detection has ended, so that its
+active sets are known, and ingest has written its last pilot word, because
+the classes read the last tones of a group first.
+
+Each slot has a broadcast register with its copy of the coefficient word
+and an operand register that selects its antenna's pilot from the rings.
 The lane pipeline is: address register, memory read, read register,
-broadcast and operand register, two multiply stages, accumulate, then
-rounding and saturation before the estimate write.
+broadcast and operand registers, two multiply stages, accumulate, then
+rounding and saturation before the estimate write. The results of a step
+are up to five estimate words, at most two of them for one antenna, so the
+two-word queue in front of each estimate buffer is emptied by its two
+write slots before the next step ends. A group passes to the stream readers
+only after all its words are written, so the order of section 2.8 holds
+although the solver writes tones out of order.
 
 5.5 Clock gating
 ----------------
