@@ -44,6 +44,7 @@ module itria_ingest (
     output logic [6:0]                 ing_pram_addr,
     output logic [3:0][63:0]           ing_pram_wdata,
     input  logic                       pram_wr_grant,
+    output logic                       ing_grp_written,
     input  logic                       pil_slot_release
 );
 
@@ -512,13 +513,17 @@ module itria_ingest (
         ing_pram_addr <= group_base + 7'(tone);
     end
 
+    // ing_z_end holds with the word until its write is granted, so it marks
+    // the write of the group's last word.
     always_ff @(posedge clk) begin
         if (rst) begin
-            ing_z_valid <= 1'b0;
-            ing_pram_we <= 1'b0;
+            ing_z_valid     <= 1'b0;
+            ing_pram_we     <= 1'b0;
+            ing_grp_written <= 1'b0;
         end else begin
-            ing_z_valid <= consume_odd;
-            ing_pram_we <= consume_odd | (ing_pram_we & ~pram_wr_grant);
+            ing_z_valid     <= consume_odd;
+            ing_pram_we     <= consume_odd | (ing_pram_we & ~pram_wr_grant);
+            ing_grp_written <= ing_pram_we & pram_wr_grant & ing_z_end;
         end
     end
 
