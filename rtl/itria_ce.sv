@@ -97,9 +97,11 @@ module itria_ce (
     logic                                     desc_pop;
 
     // solver to output stage
-    logic                                     acc_valid;
-    logic [3:0][1:0][1:0][ACC_BITS-1:0]       acc;
-    logic [7:0]                               acc_addr;
+    logic                                     res_valid;
+    logic [SLOTS-1:0]                         res_slot_valid;
+    logic [SLOTS-1:0][1:0]                    res_antenna;
+    logic [SLOTS-1:0][7:0]                    res_addr;
+    logic [SLOTS-1:0][1:0][1:0][ACC_BITS-1:0] res_acc;
     logic                                     grp_done_valid;
     group_desc_t                              grp_done_desc;
 
@@ -112,8 +114,10 @@ module itria_ce (
     logic [6:0]                               ing_pram_addr;
     logic [3:0][63:0]                         ing_pram_wdata;
     logic                                     pram_wr_grant;
+    logic                                     ing_grp_written;
     logic                                     sol_pram_re;
     logic [6:0]                               sol_pram_addr;
+    logic [6:0]                               sol_pram_group;
     logic                                     pram_ce;
     logic                                     pram_we;
     logic [6:0]                               pram_addr;
@@ -223,7 +227,8 @@ module itria_ce (
         .ing_pram_we      (ing_pram_we),
         .ing_pram_addr    (ing_pram_addr),
         .ing_pram_wdata   (ing_pram_wdata),
-        .pram_wr_grant    (pram_wr_grant)
+        .pram_wr_grant    (pram_wr_grant),
+        .ing_grp_written  (ing_grp_written)
     );
 
     // ------------------------------------------------------------------------
@@ -260,18 +265,22 @@ module itria_ce (
         .desc_valid       (desc_valid),
         .desc             (desc),
         .desc_pop         (desc_pop),
+        .grp_written      (ing_grp_written),
         .pil_slot_release (pil_slot_release),
         .sol_pram_re      (sol_pram_re),
         .sol_pram_addr    (sol_pram_addr),
+        .sol_pram_group   (sol_pram_group),
         .pram_rdata       (pram_rdata),
         .sol_coef_re      (sol_coef_re),
         .sol_coef_addr    (sol_coef_addr),
         .coef_rdata       (coef_rdata),
         .coef_hold        (coef_hold),
         .est_slot_release (est_slot_release),
-        .acc_valid        (acc_valid),
-        .acc              (acc),
-        .acc_addr         (acc_addr),
+        .res_valid        (res_valid),
+        .res_slot_valid   (res_slot_valid),
+        .res_antenna      (res_antenna),
+        .res_addr         (res_addr),
+        .res_acc          (res_acc),
         .grp_done_valid   (grp_done_valid),
         .grp_done_desc    (grp_done_desc)
     );
@@ -284,9 +293,11 @@ module itria_ce (
         .rst              (rst),
         .rst_hs           (rst_hs),
         .scan_mode        (scan_mode),
-        .acc_valid        (acc_valid),
-        .acc              (acc),
-        .acc_addr         (acc_addr),
+        .res_valid        (res_valid),
+        .res_slot_valid   (res_slot_valid),
+        .res_antenna      (res_antenna),
+        .res_addr         (res_addr),
+        .res_acc          (res_acc),
         .grp_done_valid   (grp_done_valid),
         .grp_done_desc    (grp_done_desc),
         .est_slot_release (est_slot_release),

@@ -6,6 +6,8 @@ package itria_pkg;
     // sizes
     localparam int ANTENNAS    = 4;
     localparam int RING_SLOTS  = 5;
+    localparam int SLOTS       = 5;
+    localparam int WINDOW      = 8;
     localparam int PILOT_BITS  = 14;
     localparam int COEF_BITS   = 10;
     localparam int ACC_BITS    = 25;

@@ -1,40 +1,77 @@
 // ----------------------------------------------------------------------------
-// itria_solver.sv : window fetch, coefficient broadcast and MAC lanes
+// itria_solver.sv : step schedule, pilot windows and five MAC slots
 // ----------------------------------------------------------------------------
 module itria_solver
     import itria_pkg::*;
 (
-    input  logic                                clk,
-    input  logic                                rst,
-    input  logic                                scan_mode,
+    input  logic                                     clk,
+    input  logic                                     rst,
+    input  logic                                     scan_mode,
 
     // descriptor queue head
-    input  logic                                desc_valid,
-    input  group_desc_t                         desc,
-    output logic                                desc_pop,
+    input  logic                                     desc_valid,
+    input  group_desc_t                              desc,
+    output logic                                     desc_pop,
 
     // pilot buffers
-    output logic                                pil_slot_release,
-    output logic                                sol_pram_re,
-    output logic [6:0]                          sol_pram_addr,
-    input  logic [3:0][63:0]                    pram_rdata,
+    input  logic                                     grp_written,
+    output logic                                     pil_slot_release,
+    output logic                                     sol_pram_re,
+    output logic [6:0]                               sol_pram_addr,
+    output logic [6:0]                               sol_pram_group,
+    input  logic [3:0][63:0]                         pram_rdata,
 
     // coefficient table
-    output logic                                sol_coef_re,
-    output logic [7:0]                          sol_coef_addr,
-    input  logic [19:0]                         coef_rdata,
-    input  logic                                coef_hold,
+    output logic                                     sol_coef_re,
+    output logic [7:0]                               sol_coef_addr,
+    input  logic [19:0]                              coef_rdata,
+    input  logic                                     coef_hold,
 
-    // estimate ring
-    input  logic                                est_slot_release,
-    output logic                                acc_valid,
-    output logic [3:0][1:0][1:0][ACC_BITS-1:0]  acc,
-    output logic [7:0]                          acc_addr,
-    output logic                                grp_done_valid,
-    output group_desc_t                         grp_done_desc
+    // results to the output stage
+    input  logic                                     est_slot_release,
+    output logic                                     res_valid,
+    output logic [SLOTS-1:0]                         res_slot_valid,
+    output logic [SLOTS-1:0][1:0]                    res_antenna,
+    output logic [SLOTS-1:0][7:0]                    res_addr,
+    output logic [SLOTS-1:0][1:0][1:0][ACC_BITS-1:0] res_acc,
+    output logic                                     grp_done_valid,
+    output group_desc_t                              grp_done_desc
 );
 
     localparam int TAPS = 6;
+
+    // tone classes in visiting order
+    localparam logic [2:0] CLASS_LEFT0  = 3'd0;
+    localparam logic [2:0] CLASS_LEFT1  = 3'd1;
+    localparam logic [2:0] CLASS_EVEN   = 3'd2;
+    localparam logic [2:0] CLASS_RIGHT3 = 3'd3;
+    localparam logic [2:0] CLASS_RIGHT2 = 3'd4;
+    localparam logic [2:0] CLASS_RIGHT1 = 3'd5;
+    localparam logic [2:0] CLASS_ODD    = 3'd6;
+
+    // one step: up to five (antenna, tone) pairs of one class
+    typedef struct packed {
+        logic        pass_tag;
+        logic [3:0]  pilot_row;
+        logic [2:0]  ring;
+        logic        cdm;
+        logic        pass_end;
+        logic        group_end;
+        group_desc_t desc;
+        logic [7:0]  coef_base;
+        logic [4:0]  window_start;
+        logic [4:0]  tone;
+        logic [1:0]  antenna;
+        logic [2:0]  count;
+        logic        two_tones;
+    } step_t;
+
+    // one window load candidate
+    typedef struct packed {
+        logic       found;
+        logic       next;
+        logic [2:0] entry;
+    } load_choice_t;
 
     // ------------------------------------------------------------------------
     // Address helpers
@@ -47,35 +84,16 @@ module itria_solver
         endcase
     endfunction
 
-    // position and parity of the window, as pos * 12 + par * 6
-    function automatic logic [7:0] tone_offset(input logic [4:0] tone, input logic [4:0] tone_last);
-        logic [4:0] remaining;
-        remaining = tone_last - tone;
-        if (tone == 5'd0)
-            tone_offset = 8'd0;
-        else if (tone == 5'd1)
-            tone_offset = 8'd12;
-        else if (tone == 5'd2)
-            tone_offset = 8'd24;
-        else if (remaining == 5'd2)
-            tone_offset = 8'd36;
-        else if (remaining == 5'd1)
-            tone_offset = 8'd48;
-        else if (remaining == 5'd0)
-            tone_offset = 8'd60;
-        else if (tone[0])
-            tone_offset = 8'd30;
-        else
-            tone_offset = 8'd24;
-    endfunction
-
-    function automatic logic [6:0] pilot_base(input logic [2:0] slot);
-        case (slot)
-            3'd1:    pilot_base = 7'd24;
-            3'd2:    pilot_base = 7'd48;
-            3'd3:    pilot_base = 7'd72;
-            3'd4:    pilot_base = 7'd96;
-            default: pilot_base = 7'd0;
+    // pos * 12 + par * 6 of a class
+    function automatic logic [7:0] class_offset(input logic [2:0] tone_class);
+        case (tone_class)
+            CLASS_LEFT1:  class_offset = 8'd12;
+            CLASS_EVEN:   class_offset = 8'd24;
+            CLASS_RIGHT3: class_offset = 8'd36;
+            CLASS_RIGHT2: class_offset = 8'd48;
+            CLASS_RIGHT1: class_offset = 8'd60;
+            CLASS_ODD:    class_offset = 8'd30;
+            default:      class_offset = 8'd0;
         endcase
     endfunction
 
@@ -103,52 +121,376 @@ module itria_solver
         endcase
     endfunction
 
-    function automatic logic [2:0] next_entry(input logic [2:0] entry);
-        next_entry = (entry == 3'd5) ? 3'd0 : entry + 3'd1;
+    // entries read by the taps of a step from first_tap on
+    function automatic logic [WINDOW-1:0] step_reads(input logic [2:0] start, input logic two_tones,
+                                                     input logic [2:0] first_tap);
+        for (int entry = 0; entry < WINDOW; entry++) begin
+            logic [2:0] offset;
+            logic [2:0] last_tap;
+            offset            = 3'(entry) - start;
+            last_tap          = (offset <= 3'd5) ? offset : offset - 3'd2;
+            step_reads[entry] = (two_tones | (offset <= 3'd5)) & (last_tap >= first_tap) & (first_tap <= 3'd5);
+        end
+    endfunction
+
+    // first missing entry in pilot order, the current step ahead of the next
+    function automatic load_choice_t load_pick(input logic [WINDOW-1:0] missing_active, input logic [2:0] start_active,
+                                               input logic [WINDOW-1:0] missing_next, input logic [2:0] start_next);
+        load_pick = '0;
+        for (int offset = WINDOW - 1; offset >= 0; offset--) begin
+            if (missing_next[start_next + 3'(offset)]) begin
+                load_pick = {1'b1, 1'b1, start_next + 3'(offset)};
+            end
+        end
+        for (int offset = WINDOW - 1; offset >= 0; offset--) begin
+            if (missing_active[start_active + 3'(offset)]) begin
+                load_pick = {1'b1, 1'b0, start_active + 3'(offset)};
+            end
+        end
+    endfunction
+
+    // pilot held by a window entry while a step starting at start is in use
+    function automatic logic [4:0] entry_pilot(input logic [4:0] start, input logic [2:0] entry);
+        entry_pilot = {start[4:3] + 2'(entry < start[2:0]), entry};
     endfunction
 
     // ------------------------------------------------------------------------
-    // Ring slot and estimate slot count
+    // Ring slot, estimate slots and written groups
     // ------------------------------------------------------------------------
     // Every group takes one pilot slot and one estimate slot in the same
     // order, so one index serves both rings.
     logic [2:0]  ring_slot;
     logic [2:0]  est_free;
+    logic [2:0]  written;
 
     // ------------------------------------------------------------------------
-    // Pass in progress (request stage)
+    // Step generator
     // ------------------------------------------------------------------------
-    logic        step_valid;
-    logic [4:0]  step_tone;
-    logic [2:0]  step_tap;
-    logic [2:0]  step_entry;
-    logic [7:0]  step_coef_addr;
+    logic        gen_valid;
+    logic [2:0]  gen_class;
+    logic [3:0]  gen_index;
+    logic [1:0]  gen_antenna;
+    logic [2:0]  gen_prbs;
+    logic [1:0]  gen_set;
+    logic        gen_cdm;
+    logic [2:0]  gen_ring;
+    logic        gen_second;
+    logic        gen_tag;
+    group_desc_t gen_desc;
 
-    logic [2:0]  pass_prbs;
-    logic [1:0]  pass_set;
-    logic [2:0]  pass_slot;
-    logic        pass_cdm;
-    logic        pass_final;
-    group_desc_t pass_desc;
+    logic [3:0]  class_tones;
+    logic [4:0]  class_tone;
+    logic [4:0]  class_start;
+    logic [5:0]  class_remaining;
+    logic [2:0]  step_count;
+    logic        class_end;
+    logic        pass_end;
+    logic        gen_emit;
+    step_t       gen_step;
+
+    // steps in flight, the active one issuing taps
+    step_t       active_step;
+    step_t       next_step;
+    logic        active_valid;
+    logic        next_valid;
+    logic [2:0]  active_tap;
+    logic        step_advance;
+    logic        issue_go;
+
+    // tone count, first tone and window start of the generator's class
+    always_comb begin
+        case (gen_class)
+            CLASS_EVEN: begin
+                class_tones = 4'(3 * gen_prbs) - 4'd2;
+                class_tone  = 5'd2 + {gen_index, 1'b0};
+                class_start = {gen_index, 1'b0};
+            end
+            CLASS_ODD: begin
+                class_tones = 4'(3 * gen_prbs) - 4'd3;
+                class_tone  = 5'd3 + {gen_index, 1'b0};
+                class_start = {gen_index, 1'b1};
+            end
+            CLASS_RIGHT3: begin
+                class_tones = 4'd1;
+                class_tone  = last_tone(gen_prbs) - 5'd2;
+                class_start = last_tone(gen_prbs) - 5'd5;
+            end
+            CLASS_RIGHT2: begin
+                class_tones = 4'd1;
+                class_tone  = last_tone(gen_prbs) - 5'd1;
+                class_start = last_tone(gen_prbs) - 5'd5;
+            end
+            CLASS_RIGHT1: begin
+                class_tones = 4'd1;
+                class_tone  = last_tone(gen_prbs);
+                class_start = last_tone(gen_prbs) - 5'd5;
+            end
+            CLASS_LEFT1: begin
+                class_tones = 4'd1;
+                class_tone  = 5'd1;
+                class_start = 5'd0;
+            end
+            default: begin
+                class_tones = 4'd1;
+                class_tone  = 5'd0;
+                class_start = 5'd0;
+            end
+        endcase
+    end
+
+    // pairs left in the class from this step on, four per tone
+    assign class_remaining = {class_tones, 2'b00} - {gen_index, gen_antenna};
+    assign step_count      = (class_remaining >= 6'd5) ? 3'd5 : class_remaining[2:0];
+    assign class_end       = class_remaining <= 6'd5;
+
+    // a one-PRB pass has no odd interior class
+    assign pass_end = class_end & ((gen_class == CLASS_ODD) | ((gen_class == CLASS_RIGHT1) & (gen_prbs == 3'd1)));
+
+    always_comb begin
+        gen_step              = '0;
+        gen_step.pass_tag     = gen_tag;
+        gen_step.pilot_row    = 4'(3 * gen_ring) + 4'(class_start[4:3]);
+        gen_step.ring         = gen_ring;
+        gen_step.cdm          = gen_cdm;
+        gen_step.pass_end     = pass_end;
+        gen_step.group_end    = pass_end & ~gen_second;
+        gen_step.desc         = gen_desc;
+        gen_step.coef_base    = set_base(gen_set) + class_offset(gen_class);
+        gen_step.window_start = class_start;
+        gen_step.tone         = class_tone;
+        gen_step.antenna      = gen_antenna;
+        gen_step.count        = step_count;
+        gen_step.two_tones    = 4'(gen_antenna) + 4'(step_count) >= 4'd5;
+    end
+
+    assign gen_emit = gen_valid & (~next_valid | step_advance);
 
     // ------------------------------------------------------------------------
-    // Next pass, planned while its window loads
+    // Taking a group
     // ------------------------------------------------------------------------
-    logic        plan_valid;
-    logic [2:0]  plan_prbs;
-    logic [1:0]  plan_set;
-    logic [2:0]  plan_slot;
-    logic        plan_cdm;
-    logic        plan_final;
-    group_desc_t plan_desc;
+    // A group is taken only once its detection has ended (its descriptor is
+    // at the head) and ingest has written its last pilot word, because the
+    // classes read the window out of tone order.
+    logic        group_ready;
+    logic        group_empty;
+    logic        take_solve;
+    logic        take_empty;
+    logic        take_group;
+    logic        start_cdm;
+    logic [1:0]  start_set;
 
-    logic        preload_busy;
-    logic [2:0]  preload_word;
+    // The descriptor queue is never popped while the core is in reset.
+    assign group_ready = ~rst & desc_valid & (written != 3'd0) & (est_free != 3'd0) & ~coef_hold;
+    assign group_empty = (desc.set0 == 2'd0) & (desc.set1 == 2'd0);
 
-    logic        inject_done;
+    // An empty group waits until every step before it has issued, to keep
+    // the done flags in group order.
+    assign take_solve = group_ready & ~group_empty & ~gen_valid;
+    assign take_empty = group_ready & group_empty & ~gen_valid & ~next_valid & ~active_valid;
+    assign take_group = take_solve | take_empty;
+
+    assign desc_pop  = take_group;
+    assign start_cdm = desc.set0 == 2'd0;
+    assign start_set = start_cdm ? desc.set1 : desc.set0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            gen_valid <= 1'b0;
+            gen_tag   <= 1'b0;
+        end else begin
+            if (take_solve) begin
+                gen_valid <= 1'b1;
+            end else if (gen_emit & pass_end & ~gen_second) begin
+                gen_valid <= 1'b0;
+            end
+            if (take_solve | (gen_emit & pass_end & gen_second)) begin
+                gen_tag <= ~gen_tag;
+            end
+        end
+    end
+
+    // generator fields are read only while gen_valid is set
+    always_ff @(posedge clk) begin
+        if (take_solve) begin
+            gen_class   <= CLASS_LEFT0;
+            gen_index   <= 4'd0;
+            gen_antenna <= 2'd0;
+            gen_prbs    <= desc.prbs;
+            gen_set     <= start_set;
+            gen_cdm     <= start_cdm;
+            gen_ring    <= ring_slot;
+            gen_second  <= ~start_cdm & (desc.set1 != 2'd0);
+            gen_desc    <= desc;
+        end else if (gen_emit & pass_end) begin
+            gen_class   <= CLASS_LEFT0;
+            gen_index   <= 4'd0;
+            gen_antenna <= 2'd0;
+            gen_set     <= gen_desc.set1;
+            gen_cdm     <= 1'b1;
+            gen_second  <= 1'b0;
+        end else if (gen_emit & class_end) begin
+            gen_class   <= gen_class + 3'd1;
+            gen_index   <= 4'd0;
+            gen_antenna <= 2'd0;
+        end else if (gen_emit) begin
+            gen_index   <= gen_index + ((gen_antenna == 2'd3) ? 4'd2 : 4'd1);
+            gen_antenna <= gen_antenna + 2'd1;
+        end
+    end
 
     // ------------------------------------------------------------------------
-    // Pilot read tags, request to window write
+    // Ring slot and group counts
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ring_slot <= 3'd0;
+            est_free  <= 3'(RING_SLOTS);
+            written   <= 3'd0;
+        end else begin
+            if (take_group) begin
+                ring_slot <= (ring_slot == 3'(RING_SLOTS - 1)) ? 3'd0 : ring_slot + 3'd1;
+            end
+            est_free <= est_free - 3'(take_group) + 3'(est_slot_release);
+            written  <= written - 3'(take_group) + 3'(grp_written);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Window tags
+    // ------------------------------------------------------------------------
+    // One tag per entry serves all four antennas, because one address reads
+    // the four pilot buffers together. A tag holds the pass parity and the
+    // pilot index.
+    logic [WINDOW-1:0]       tag_valid;
+    logic [5:0]              tag [WINDOW];
+    logic [WINDOW-1:0]       present_active;
+    logic [WINDOW-1:0]       present_next;
+
+    for (genvar entry = 0; entry < WINDOW; entry++) begin : g_present
+        assign present_active[entry] = tag_valid[entry]
+                                     & (tag[entry] == {active_step.pass_tag, entry_pilot(active_step.window_start, 3'(entry))});
+        assign present_next[entry]   = tag_valid[entry]
+                                     & (tag[entry] == {next_step.pass_tag, entry_pilot(next_step.window_start, 3'(entry))});
+    end
+
+    // ------------------------------------------------------------------------
+    // Tap issue
+    // ------------------------------------------------------------------------
+    logic [2:0]  need_first;
+    logic [2:0]  need_second;
+    logic        tap_last;
+    logic        pass_retire;
+    logic        group_retire;
+
+    // tap j reads pilot w0 + j of the step's first tone and w0 + 2 + j of
+    // its second
+    assign need_first  = active_step.window_start[2:0] + active_tap;
+    assign need_second = need_first + 3'd2;
+    assign tap_last    = active_tap == 3'(TAPS - 1);
+
+    assign issue_go     = active_valid & present_active[need_first]
+                        & (~active_step.two_tones | present_active[need_second]);
+    assign step_advance = ~active_valid | (issue_go & tap_last);
+    assign pass_retire  = issue_go & tap_last & active_step.pass_end;
+    assign group_retire = issue_go & tap_last & active_step.group_end;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            active_valid <= 1'b0;
+            next_valid   <= 1'b0;
+        end else begin
+            if (step_advance) begin
+                active_valid <= next_valid;
+            end
+            if (step_advance | ~next_valid) begin
+                next_valid   <= gen_valid;
+            end
+        end
+    end
+
+    // step fields are read only while their valid flag is set
+    always_ff @(posedge clk) begin
+        if (step_advance) begin
+            active_step <= next_step;
+            active_tap  <= 3'd0;
+        end else if (issue_go) begin
+            active_tap  <= active_tap + 3'd1;
+        end
+        if (step_advance | ~next_valid) begin
+            next_step <= gen_step;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Window loads
+    // ------------------------------------------------------------------------
+    // Loads serve the step in issue and then the next one, nearest pilot
+    // first. An entry is loaded for the next step only once the step in
+    // issue has no tap left that reads it, counting the tap issued at this
+    // edge. That tap still reads the old word, because the load reaches the
+    // window and the tap reaches the operand registers both three edges on.
+    logic [WINDOW-1:0] read_if_issue;
+    logic [WINDOW-1:0] read_if_wait;
+    logic [WINDOW-1:0] read_next;
+    load_choice_t      pick_advance;
+    load_choice_t      pick_issue;
+    load_choice_t      pick_wait;
+    load_choice_t      pick;
+    logic              load_go;
+    logic              load_from_next;
+    logic [2:0]        load_entry;
+    logic              load_carry;
+    step_t             load_step;
+
+    assign read_if_issue = active_valid ? step_reads(active_step.window_start[2:0], active_step.two_tones, active_tap + 3'd1)
+                                        : '0;
+    assign read_if_wait  = active_valid ? step_reads(active_step.window_start[2:0], active_step.two_tones, active_tap)
+                                        : '0;
+    assign read_next     = next_valid ? step_reads(next_step.window_start[2:0], next_step.two_tones, 3'd0) : '0;
+
+    // One choice for each outcome of this edge's issue, so that the issue
+    // decision only selects among them late in the cycle.
+    assign pick_advance = load_pick(read_next & ~present_next, next_step.window_start[2:0],
+                                    '0, next_step.window_start[2:0]);
+    assign pick_issue   = load_pick(read_if_issue & ~present_active, active_step.window_start[2:0],
+                                    read_next & ~read_if_issue & ~present_next, next_step.window_start[2:0]);
+    assign pick_wait    = load_pick(read_if_wait & ~present_active, active_step.window_start[2:0],
+                                    read_next & ~read_if_wait & ~present_next, next_step.window_start[2:0]);
+    assign pick         = step_advance ? pick_advance : (issue_go ? pick_issue : pick_wait);
+
+    assign load_go        = pick.found;
+    assign load_from_next = pick.next | step_advance;
+    assign load_entry     = pick.entry;
+    assign load_step      = load_from_next ? next_step : active_step;
+    assign load_carry     = load_entry < load_step.window_start[2:0];
+
+    // A retiring pass drops its tags, so that a later pass of the same
+    // parity never finds a stale word. The next pass has the other parity.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tag_valid <= '0;
+        end else begin
+            for (int entry = 0; entry < WINDOW; entry++) begin
+                if (load_go & (load_entry == 3'(entry))) begin
+                    tag_valid[entry] <= 1'b1;
+                end else if (pass_retire & (tag[entry][5] == active_step.pass_tag)) begin
+                    tag_valid[entry] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // tags are read only with tag_valid
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < WINDOW; entry++) begin
+            if (load_go & (load_entry == 3'(entry))) begin
+                tag[entry] <= {load_step.pass_tag, load_step.window_start[4:3] + 2'(load_carry), load_entry};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pilot reads
     // ------------------------------------------------------------------------
     logic [2:0]  read_entry;
     logic        read_cdm;
@@ -159,258 +501,25 @@ module itria_solver
     logic [2:0]  fetch_entry_2;
     logic        fetch_cdm_2;
 
-    // ------------------------------------------------------------------------
-    // Step tags, request stage to accumulator
-    // ------------------------------------------------------------------------
-    logic        valid_m;
-    logic        first_m;
-    logic        last_m;
-    logic [2:0]  entry_m;
-    logic [7:0]  addr_m;
-    logic        done_m;
-    group_desc_t desc_m;
-
-    logic        valid_d;
-    logic        first_d;
-    logic        last_d;
-    logic [2:0]  entry_d;
-    logic [7:0]  addr_d;
-    logic        done_d;
-    group_desc_t desc_d;
-
-    logic        valid_o;
-    logic        first_o;
-    logic        last_o;
-    logic [7:0]  addr_o;
-    logic        done_o;
-    group_desc_t desc_o;
-
-    logic        valid_p1;
-    logic        first_p1;
-    logic        last_p1;
-    logic [7:0]  addr_p1;
-    logic        done_p1;
-    group_desc_t desc_p1;
-
-    logic        valid_p2;
-    logic        first_p2;
-    logic        last_p2;
-    logic [7:0]  addr_p2;
-    logic        done_p2;
-    group_desc_t desc_p2;
-
-    logic        done_a;
-    group_desc_t desc_a;
-
-    // ------------------------------------------------------------------------
-    // Step position
-    // ------------------------------------------------------------------------
-    logic [4:0]  pass_tone_last;
-    logic        tap_last;
-    logic        tone_last;
-    logic        tone_second_last;
-    logic        pass_end;
-    logic        window_moves;
-    logic        window_free;
-    logic [4:0]  tone_next;
-
-    assign pass_tone_last   = last_tone(pass_prbs);
-    assign tap_last         = step_tap == 3'(TAPS - 1);
-    assign tone_last        = step_tone == pass_tone_last;
-    assign tone_second_last = step_tone + 5'd1 == pass_tone_last;
-    assign pass_end         = step_valid & tap_last & tone_last;
-    assign tone_next        = step_tone + 5'd1;
-
-    // the next tone drops the oldest pilot, t+1 in 3 .. n-4
-    assign window_moves = (step_tone >= 5'd2) & (step_tone + 5'd4 <= pass_tone_last);
-
-    // The window of the next pass may start loading from the first tap of the
-    // current pass's last tone, because each entry is rewritten only after
-    // that tone's own tap has taken it.
-    assign window_free = ~step_valid | tone_last | (tone_second_last & tap_last);
-
-    // ------------------------------------------------------------------------
-    // Planning the next pass
-    // ------------------------------------------------------------------------
-    logic        plan_open;
-    logic        take_second;
-    logic        group_ready;
-    logic        group_empty;
-    logic        take_group;
-    logic        take_empty;
-    logic        take_solve;
-    logic        start_cdm;
-    logic [1:0]  start_set;
-
-    // The descriptor queue is never popped while the core is in reset.
-    assign plan_open   = ~rst & ~plan_valid & ~preload_busy & window_free;
-    assign take_second = plan_open & step_valid & ~pass_final;
-
-    assign group_ready = desc_valid & (est_free != 3'd0) & ~coef_hold;
-    assign group_empty = (desc.set0 == 2'd0) & (desc.set1 == 2'd0);
-
-    // An empty group waits until the group before it has issued its last
-    // step, to keep the done flags in group order.
-    assign take_group = plan_open & ~take_second & group_ready & (~group_empty | ~step_valid);
-    assign take_empty = take_group & group_empty;
-    assign take_solve = take_group & ~group_empty;
-
-    assign desc_pop  = take_group;
-    assign start_cdm = desc.set0 == 2'd0;
-    assign start_set = start_cdm ? desc.set1 : desc.set0;
-
     always_ff @(posedge clk) begin
         if (rst) begin
-            plan_valid <= 1'b0;
-        end else if (take_second | take_solve) begin
-            plan_valid <= 1'b1;
-        end else if (pass_end | ~step_valid) begin
-            plan_valid <= 1'b0;
-        end
-    end
-
-    // plan fields are read only while plan_valid is set
-    always_ff @(posedge clk) begin
-        if (take_second) begin
-            plan_prbs      <= pass_prbs;
-            plan_set       <= pass_desc.set1;
-            plan_slot      <= pass_slot;
-            plan_cdm       <= 1'b1;
-            plan_final     <= 1'b1;
-            plan_desc      <= pass_desc;
-        end else if (take_solve) begin
-            plan_prbs      <= desc.prbs;
-            plan_set       <= start_set;
-            plan_slot      <= ring_slot;
-            plan_cdm       <= start_cdm;
-            plan_final     <= start_cdm | (desc.set1 == 2'd0);
-            plan_desc      <= desc;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Ring slot
-    // ------------------------------------------------------------------------
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            ring_slot <= 3'd0;
-            est_free  <= 3'(RING_SLOTS);
-        end else begin
-            if (take_group) begin
-                ring_slot <= (ring_slot == 3'(RING_SLOTS - 1)) ? 3'd0 : ring_slot + 3'd1;
-            end
-            est_free <= est_free - 3'(take_group) + 3'(est_slot_release);
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Step sequence
-    // ------------------------------------------------------------------------
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            step_valid <= 1'b0;
-        end else if (step_valid & ~pass_end) begin
-            step_valid <= 1'b1;
-        end else begin
-            step_valid <= plan_valid;
-        end
-    end
-
-    // step fields are read only while step_valid is set
-    always_ff @(posedge clk) begin
-        if (step_valid & ~tap_last) begin
-            step_tap       <= step_tap + 3'd1;
-            step_entry     <= next_entry(step_entry);
-            step_coef_addr <= step_coef_addr + 8'd1;
-        end else if (step_valid & ~tone_last) begin
-            step_tone      <= tone_next;
-            step_tap       <= 3'd0;
-            step_entry     <= window_moves ? next_entry(next_entry(step_entry)) : next_entry(step_entry);
-            step_coef_addr <= set_base(pass_set) + tone_offset(tone_next, pass_tone_last);
-        end else if (plan_valid) begin
-            step_tone      <= 5'd0;
-            step_tap       <= 3'd0;
-            step_entry     <= 3'd0;
-            step_coef_addr <= set_base(plan_set);
-            pass_prbs      <= plan_prbs;
-            pass_set       <= plan_set;
-            pass_slot      <= plan_slot;
-            pass_cdm       <= plan_cdm;
-            pass_final     <= plan_final;
-            pass_desc      <= plan_desc;
-        end else if (take_empty) begin
-            pass_desc      <= desc;
-        end
-    end
-
-    assign sol_coef_re   = step_valid;
-    assign sol_coef_addr = step_coef_addr;
-
-    // ------------------------------------------------------------------------
-    // Group bookkeeping
-    // ------------------------------------------------------------------------
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            inject_done      <= 1'b0;
-            pil_slot_release <= 1'b0;
-        end else begin
-            inject_done      <= take_empty;
-            pil_slot_release <= inject_done | (step_valid & (step_tap == 3'd0) & tone_last & pass_final);
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Pilot reads
-    // ------------------------------------------------------------------------
-    logic       read_middle;
-    logic       read_start;
-
-    // one new pilot at the first tap of each tone that moves the window
-    assign read_middle = step_valid & (step_tap == 3'd0) & window_moves;
-    assign read_start  = take_second | take_solve;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            sol_pram_re  <= 1'b0;
-            preload_busy <= 1'b0;
-        end else begin
-            sol_pram_re <= read_middle | read_start | preload_busy;
-            if (read_start) begin
-                preload_busy <= 1'b1;
-            end else if (preload_busy & (preload_word == 3'(TAPS - 1))) begin
-                preload_busy <= 1'b0;
-            end
-        end
-    end
-
-    // Read tags are used only with sol_pram_re or the fetch valids. The
-    // preload reads the plan registers, which hold until the next plan
-    // because a plan is made only after the preload has ended.
-    always_ff @(posedge clk) begin
-        if (read_start) begin
-            sol_pram_addr <= pilot_base(take_second ? pass_slot : ring_slot);
-            read_entry    <= 3'd0;
-            read_cdm      <= take_second | start_cdm;
-            preload_word  <= 3'd1;
-        end else if (preload_busy) begin
-            sol_pram_addr <= pilot_base(plan_slot) + 7'(preload_word);
-            read_entry    <= preload_word;
-            read_cdm      <= plan_cdm;
-            preload_word  <= preload_word + 3'd1;
-        end else if (read_middle) begin
-            sol_pram_addr <= pilot_base(pass_slot) + 7'(step_tone) + 7'd4;
-            read_entry    <= step_entry;
-            read_cdm      <= pass_cdm;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
+            sol_pram_re   <= 1'b0;
             fetch_valid_1 <= 1'b0;
             fetch_valid_2 <= 1'b0;
         end else begin
+            sol_pram_re   <= load_go;
             fetch_valid_1 <= sol_pram_re;
             fetch_valid_2 <= fetch_valid_1;
+        end
+    end
+
+    // read tags are used only with sol_pram_re or the fetch valids
+    always_ff @(posedge clk) begin
+        if (load_go) begin
+            sol_pram_addr  <= {load_step.pilot_row + 4'(load_carry), load_entry};
+            sol_pram_group <= load_step.desc.group;
+            read_entry     <= load_entry;
+            read_cdm       <= load_step.cdm;
         end
     end
 
@@ -424,10 +533,10 @@ module itria_solver
     // ------------------------------------------------------------------------
     // Window registers
     // ------------------------------------------------------------------------
-    logic [2*PILOT_BITS-1:0] window [ANTENNAS][TAPS];
+    logic [2*PILOT_BITS-1:0] window [ANTENNAS][WINDOW];
 
     for (genvar antenna = 0; antenna < ANTENNAS; antenna++) begin : g_window
-        for (genvar entry = 0; entry < TAPS; entry++) begin : g_entry
+        for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
             logic                    entry_clock;
             logic [2*PILOT_BITS-1:0] pilot;
 
@@ -452,10 +561,86 @@ module itria_solver
     end
 
     // ------------------------------------------------------------------------
-    // Step tags
+    // Step tags, issue to accumulator
     // ------------------------------------------------------------------------
+    logic        valid_i;
+    logic        first_i;
+    logic        last_i;
+    logic [2:0]  start_i;
+    logic [2:0]  tap_i;
+    logic [4:0]  tone_i;
+    logic [1:0]  antenna_i;
+    logic [2:0]  count_i;
+    logic [2:0]  ring_i;
+    logic        cdm_i;
+    logic        done_i;
+    group_desc_t desc_i;
+
+    logic        valid_m;
+    logic        first_m;
+    logic        last_m;
+    logic [2:0]  start_m;
+    logic [2:0]  tap_m;
+    logic [4:0]  tone_m;
+    logic [1:0]  antenna_m;
+    logic [2:0]  count_m;
+    logic [2:0]  ring_m;
+    logic        cdm_m;
+    logic        done_m;
+    group_desc_t desc_m;
+
+    logic        valid_d;
+    logic        first_d;
+    logic        last_d;
+    logic [4:0]  tone_d;
+    logic [1:0]  antenna_d;
+    logic [2:0]  count_d;
+    logic [2:0]  ring_d;
+    logic        cdm_d;
+    logic        done_d;
+    group_desc_t desc_d;
+
+    logic        valid_o;
+    logic        first_o;
+    logic        last_o;
+    logic [4:0]  tone_o;
+    logic [1:0]  antenna_o;
+    logic [2:0]  count_o;
+    logic [2:0]  ring_o;
+    logic        cdm_o;
+    logic        done_o;
+    group_desc_t desc_o;
+
+    logic        valid_p1;
+    logic        first_p1;
+    logic        last_p1;
+    logic [4:0]  tone_p1;
+    logic [1:0]  antenna_p1;
+    logic [2:0]  count_p1;
+    logic [2:0]  ring_p1;
+    logic        cdm_p1;
+    logic        done_p1;
+    group_desc_t desc_p1;
+
+    logic        valid_p2;
+    logic        first_p2;
+    logic        last_p2;
+    logic [4:0]  tone_p2;
+    logic [1:0]  antenna_p2;
+    logic [2:0]  count_p2;
+    logic [2:0]  ring_p2;
+    logic        cdm_p2;
+    logic        done_p2;
+    group_desc_t desc_p2;
+
+    logic        done_a;
+    group_desc_t desc_a;
+
+    // The issue register is the coefficient address register.
     always_ff @(posedge clk) begin
         if (rst) begin
+            valid_i  <= 1'b0;
+            done_i   <= 1'b0;
             valid_m  <= 1'b0;
             done_m   <= 1'b0;
             valid_d  <= 1'b0;
@@ -468,8 +653,10 @@ module itria_solver
             done_p2  <= 1'b0;
             done_a   <= 1'b0;
         end else begin
-            valid_m  <= step_valid;
-            done_m   <= inject_done | (pass_end & pass_final);
+            valid_i  <= issue_go;
+            done_i   <= group_retire | take_empty;
+            valid_m  <= valid_i;
+            done_m   <= done_i;
             valid_d  <= valid_m;
             done_d   <= done_m;
             valid_o  <= valid_d;
@@ -484,94 +671,127 @@ module itria_solver
 
     // qualified by the valid and done flags above
     always_ff @(posedge clk) begin
-        first_m  <= step_tap == 3'd0;
-        last_m   <= tap_last;
-        entry_m  <= step_entry;
-        addr_m   <= est_base(pass_slot, pass_cdm) + 8'(step_tone);
-        desc_m   <= pass_desc;
+        sol_coef_addr <= active_step.coef_base + 8'(active_tap);
+        first_i       <= active_tap == 3'd0;
+        last_i        <= tap_last;
+        start_i       <= active_step.window_start[2:0];
+        tap_i         <= active_tap;
+        tone_i        <= active_step.tone;
+        antenna_i     <= active_step.antenna;
+        count_i       <= active_step.count;
+        ring_i        <= active_step.ring;
+        cdm_i         <= active_step.cdm;
+        desc_i        <= take_empty ? desc : active_step.desc;
 
-        first_d  <= first_m;
-        last_d   <= last_m;
-        entry_d  <= entry_m;
-        addr_d   <= addr_m;
-        desc_d   <= desc_m;
+        first_m       <= first_i;
+        last_m        <= last_i;
+        start_m       <= start_i;
+        tap_m         <= tap_i;
+        tone_m        <= tone_i;
+        antenna_m     <= antenna_i;
+        count_m       <= count_i;
+        ring_m        <= ring_i;
+        cdm_m         <= cdm_i;
+        desc_m        <= desc_i;
 
-        first_o  <= first_d;
-        last_o   <= last_d;
-        addr_o   <= addr_d;
-        desc_o   <= desc_d;
+        first_d       <= first_m;
+        last_d        <= last_m;
+        tone_d        <= tone_m;
+        antenna_d     <= antenna_m;
+        count_d       <= count_m;
+        ring_d        <= ring_m;
+        cdm_d         <= cdm_m;
+        desc_d        <= desc_m;
 
-        first_p1 <= first_o;
-        last_p1  <= last_o;
-        addr_p1  <= addr_o;
-        desc_p1  <= desc_o;
+        first_o       <= first_d;
+        last_o        <= last_d;
+        tone_o        <= tone_d;
+        antenna_o     <= antenna_d;
+        count_o       <= count_d;
+        ring_o        <= ring_d;
+        cdm_o         <= cdm_d;
+        desc_o        <= desc_d;
 
-        first_p2 <= first_p1;
-        last_p2  <= last_p1;
-        addr_p2  <= addr_p1;
-        desc_p2  <= desc_p1;
+        first_p1      <= first_o;
+        last_p1       <= last_o;
+        tone_p1       <= tone_o;
+        antenna_p1    <= antenna_o;
+        count_p1      <= count_o;
+        ring_p1       <= ring_o;
+        cdm_p1        <= cdm_o;
+        desc_p1       <= desc_o;
 
-        acc_addr <= addr_p2;
-        desc_a   <= desc_p2;
+        first_p2      <= first_p1;
+        last_p2       <= last_p1;
+        tone_p2       <= tone_p1;
+        antenna_p2    <= antenna_p1;
+        count_p2      <= count_p1;
+        ring_p2       <= ring_p1;
+        cdm_p2        <= cdm_p1;
+        desc_p2       <= desc_p1;
+
+        desc_a        <= desc_p2;
     end
 
-    // ------------------------------------------------------------------------
-    // Operand and coefficient broadcast registers
-    // ------------------------------------------------------------------------
-    logic [2*PILOT_BITS-1:0] operand [ANTENNAS];
-    logic [2*COEF_BITS-1:0]  coef_copy [ANTENNAS];
+    assign sol_coef_re = valid_i;
 
-    for (genvar antenna = 0; antenna < ANTENNAS; antenna++) begin : g_operand
+    // ------------------------------------------------------------------------
+    // Slots
+    // ------------------------------------------------------------------------
+    // Slot s takes pair s of the step: antenna (a0 + s) mod 4, and the
+    // step's second tone once a0 + s passes antenna 3.
+    logic [SLOTS-1:0] second_tone_m;
+    logic [SLOTS-1:0] slot_valid_d;
+    logic [SLOTS-1:0] slot_valid_o;
+    logic [SLOTS-1:0] slot_valid_p1;
+    logic [SLOTS-1:0] slot_valid_p2;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        logic [1:0]              select_antenna;
+        logic [2:0]              select_entry;
         logic                    operand_clock;
-        logic [2*PILOT_BITS-1:0] selected;
         logic [2*PILOT_BITS-1:0] pilot;
         logic [2*COEF_BITS-1:0]  coef;
 
-        always_comb begin
-            case (entry_d)
-                3'd0:    selected = window[antenna][0];
-                3'd1:    selected = window[antenna][1];
-                3'd2:    selected = window[antenna][2];
-                3'd3:    selected = window[antenna][3];
-                3'd4:    selected = window[antenna][4];
-                default: selected = window[antenna][5];
-            endcase
+        assign second_tone_m[slot] = 3'(antenna_m) + 3'(slot) >= 3'd4;
+        assign slot_valid_d[slot]  = 3'(slot) < count_d;
+        assign slot_valid_o[slot]  = 3'(slot) < count_o;
+        assign slot_valid_p1[slot] = 3'(slot) < count_p1;
+        assign slot_valid_p2[slot] = 3'(slot) < count_p2;
+
+        // operand select, registered ahead of the window read
+        always_ff @(posedge clk) begin
+            select_antenna <= antenna_m + 2'(slot);
+            select_entry   <= start_m + tap_m + {second_tone_m[slot], 1'b0};
         end
 
         itria_clkgate u_gate (
             .clk     (clk),
-            .en      (valid_d | rst),
+            .en      ((valid_d & slot_valid_d[slot]) | rst),
             .test_en (scan_mode),
             .gclk    (operand_clock)
         );
 
+        // operand and coefficient broadcast registers
         always_ff @(posedge operand_clock) begin
-            pilot <= selected;
+            pilot <= window[select_antenna][select_entry];
             coef  <= coef_rdata;
         end
 
-        assign operand[antenna]   = pilot;
-        assign coef_copy[antenna] = coef;
-    end
-
-    // ------------------------------------------------------------------------
-    // Lanes, antenna a by port q
-    // ------------------------------------------------------------------------
-    for (genvar antenna = 0; antenna < ANTENNAS; antenna++) begin : g_antenna
         for (genvar port = 0; port < 2; port++) begin : g_port
             itria_lane u_lane (
                 .clk           (clk),
                 .rst           (rst),
                 .scan_mode     (scan_mode),
-                .pilot_i       (operand[antenna][PILOT_BITS-1:0]),
-                .pilot_q       (operand[antenna][2*PILOT_BITS-1:PILOT_BITS]),
-                .coef          (coef_copy[antenna][COEF_BITS*port +: COEF_BITS]),
-                .multiply_load (valid_o),
-                .sum_load      (valid_p1),
-                .acc_load      (valid_p2),
+                .pilot_i       (pilot[PILOT_BITS-1:0]),
+                .pilot_q       (pilot[2*PILOT_BITS-1:PILOT_BITS]),
+                .coef          (coef[COEF_BITS*port +: COEF_BITS]),
+                .multiply_load (valid_o & slot_valid_o[slot]),
+                .sum_load      (valid_p1 & slot_valid_p1[slot]),
+                .acc_load      (valid_p2 & slot_valid_p2[slot]),
                 .acc_first     (first_p2),
-                .acc_i         (acc[antenna][port][0]),
-                .acc_q         (acc[antenna][port][1])
+                .acc_i         (res_acc[slot][port][0]),
+                .acc_q         (res_acc[slot][port][1])
             );
         end
     end
@@ -579,13 +799,29 @@ module itria_solver
     // ------------------------------------------------------------------------
     // Results
     // ------------------------------------------------------------------------
+    logic res_load;
+
+    assign res_load = valid_p2 & last_p2;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            acc_valid      <= 1'b0;
+            res_valid      <= 1'b0;
             grp_done_valid <= 1'b0;
         end else begin
-            acc_valid      <= valid_p2 & last_p2;
+            res_valid      <= res_load;
             grp_done_valid <= done_a;
+        end
+    end
+
+    // held from one step's result to the next
+    always_ff @(posedge clk) begin
+        if (res_load) begin
+            for (int slot = 0; slot < SLOTS; slot++) begin
+                res_slot_valid[slot] <= slot_valid_p2[slot];
+                res_antenna[slot]    <= antenna_p2 + 2'(slot);
+                res_addr[slot]       <= est_base(ring_p2, cdm_p2) + 8'(tone_p2)
+                                      + ((3'(antenna_p2) + 3'(slot) >= 3'd4) ? 8'd2 : 8'd0);
+            end
         end
     end
 
@@ -594,9 +830,78 @@ module itria_solver
     end
 
     // ------------------------------------------------------------------------
+    // Group bookkeeping
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pil_slot_release <= 1'b0;
+        end else begin
+            pil_slot_release <= take_empty | group_retire;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_middle & (read_start | preload_busy)));
+    function automatic logic [2:0] antenna_results(input logic [SLOTS-1:0] slot_valid,
+                                                   input logic [SLOTS-1:0][1:0] antenna_of, input logic [1:0] antenna);
+        antenna_results = 3'd0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            antenna_results = antenna_results + 3'(slot_valid[slot] & (antenna_of[slot] == antenna));
+        end
+    endfunction
+
+    // some tap from first_tap on reads pilot
+    function automatic logic pilot_used(input logic [4:0] pilot, input logic [4:0] start, input logic two_tones,
+                                        input logic [2:0] first_tap);
+        logic [5:0] from_a;
+        logic [5:0] from_b;
+        from_a = 6'(start) + 6'(first_tap);
+        from_b = from_a + 6'd2;
+        pilot_used = ((6'(pilot) >= from_a) & (6'(pilot) <= 6'(start) + 6'd5))
+                   | (two_tones & (6'(pilot) >= from_b) & (6'(pilot) <= 6'(start) + 6'd7));
+    endfunction
+
+    step_t      issue_step;
+    logic       issue_valid;
+    logic [2:0] issue_tap;
+    logic       following_valid;
+    logic [5:0] occupant;
+    logic       occupant_read;
+
+    // the step in issue after this edge, its next tap, and the step after it
+    assign issue_step      = step_advance ? next_step : active_step;
+    assign issue_valid     = step_advance ? next_valid : active_valid;
+    assign issue_tap       = step_advance ? 3'd0 : active_tap + 3'(issue_go);
+    assign following_valid = ~step_advance & next_valid;
+
+    assign occupant      = tag[load_entry];
+    assign occupant_read = (issue_valid & (occupant[5] == issue_step.pass_tag)
+                            & pilot_used(occupant[4:0], issue_step.window_start, issue_step.two_tones, issue_tap))
+                         | (following_valid & (occupant[5] == next_step.pass_tag)
+                            & pilot_used(occupant[4:0], next_step.window_start, next_step.two_tones, 3'd0));
+
+    // a tap issues only with both of its pilots in the window
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        issue_go |-> tag_valid[need_first]
+                     && (tag[need_first] == {active_step.pass_tag, active_step.window_start + 5'(active_tap)})
+                     && (!active_step.two_tones
+                         || (tag_valid[need_second]
+                             && (tag[need_second] == {active_step.pass_tag, active_step.window_start + 5'(active_tap) + 5'd2}))));
+
+    // no load replaces a word that a tap still to issue reads
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (load_go & tag_valid[load_entry]) |-> !occupant_read);
+
+    // at most two results for one antenna in a step, steps six cycles apart
+    for (genvar antenna = 0; antenna < ANTENNAS; antenna++) begin : g_check
+        assert property (@(posedge clk) disable iff (rst !== 1'b0)
+            res_valid |-> antenna_results(res_slot_valid, res_antenna, 2'(antenna)) <= 3'd2);
+    end
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        res_valid |-> !($past(res_valid, 1) | $past(res_valid, 2) | $past(res_valid, 3) | $past(res_valid, 4) | $past(res_valid, 5)));
+
+    // group counts
     assert property (@(posedge clk) disable iff (rst !== 1'b0) !(est_slot_release & (est_free == 3'(RING_SLOTS))));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(grp_written & (written == 3'(RING_SLOTS))));
 
 endmodule
