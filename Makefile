@@ -33,10 +33,11 @@ ROUTE_INPUTS     = $(STAMPS)/cts.sha flow/route.tcl
 FINISH_INPUTS    = $(STAMPS)/route.sha flow/final_rc.tcl flow/final_report.tcl
 
 # A stamp is rewritten only when the content of its inputs changes, so a
-# stage reruns for a real change and not for a new date.
+# stage reruns for a real change and not for a new date. Paths are hashed
+# relative to the checkout, so that a copy of the tree keeps its build.
 define refresh_stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) | sha256sum > $(1).new
+	@sha256sum $(patsubst $(CURDIR)/%,%,$(2)) | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(basename $(1))): inputs changed"; fi
 endef
 
