@@ -149,9 +149,9 @@ COEF access and a symbol in progress                the access ends with apb_psl
 register write and a symbol start in one cycle      the symbol captures the value from before the write
 register write during a symbol                      the symbol keeps the values it captured
 pilot buffer: ingest write and solver read          the read wins; ingest drops pil_ready for a cycle
-estimate buffer: solver writes and stream reads     the writes wait in a two-word queue for their
-                                                    two fixed slots in six; the reads take the other
-                                                    four slots
+estimate buffer: solver writes and stream reads     the writes wait in a two-word queue for the
+                                                    write slot of every third cycle; the reads take
+                                                    the other cycles and any write slot left unused
 estimate buffer: served and interferer reads        a reader takes every read slot that the other
                                                     does not want; when both want one, they take
                                                     turns. Neither stream's beats change

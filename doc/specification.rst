@@ -373,13 +373,16 @@ Each macro has a single port, and requests that meet are settled as follows.
 - Pilot buffers: a solver read wins. Ingest writes a word once both pilots
   of an index have arrived, and drops ``pil_ready`` for a cycle when the port
   is taken.
-- Estimate buffers: every six cycles hold two write slots, common to the
-  four buffers, and four read slots. The solver's results wait in a
-  two-word queue in front of each buffer and are written in the write slots.
-  A read slot goes to the served or the interferer reader, whichever wants
-  it, and to each in turn when both do. A read returns one tone of one CDM
-  group for all four antennas with both ports, and the reader sends every
-  port of that word that belongs to its stream from the one read.
+- Estimate buffers: every third cycle is a write slot, common to the four
+  buffers, so each buffer has two write slots in every six cycles. The
+  solver's results wait in a two-word queue in front of each buffer, and a
+  buffer writes the head of its queue in each write slot. Every other cycle,
+  and a write slot in which no queue holds a word, is a read slot. A read
+  slot goes to the served or the interferer reader, whichever wants it, and
+  to each in turn when both do. A read returns one tone of one CDM group for
+  all four antennas with both ports, and the reader sends every port of that
+  word that belongs to its stream from the one read. Each reader holds up to
+  seven beats, enough to send one beat per cycle to a ready sink.
 - Coefficient table: the sequencer owns the port while the block is idle,
   and the solver while it is busy.
 
