@@ -42,8 +42,6 @@ module itria_ostage
     input  logic                                est_int_ready
 );
 
-    localparam int RESULT_SLOTS = 5;
-
     // Cycles from a done pulse to the hand-over of its group. The done pulse
     // can share a cycle with the group's last result pulse, whose words leave
     // their queues at most seven cycles later. The first read request of the
@@ -78,15 +76,15 @@ module itria_ostage
         end
     endfunction
 
-    function automatic logic [RESULT_SLOTS-1:0] lowest_slot(input logic [RESULT_SLOTS-1:0] match);
-        lowest_slot = match & ~(match - RESULT_SLOTS'(1));
+    function automatic logic [SLOTS-1:0] lowest_slot(input logic [SLOTS-1:0] match);
+        lowest_slot = match & ~(match - SLOTS'(1));
     endfunction
 
-    function automatic logic [RESULT_SLOTS-1:0] highest_slot(input logic [RESULT_SLOTS-1:0] match);
+    function automatic logic [SLOTS-1:0] highest_slot(input logic [SLOTS-1:0] match);
         highest_slot = '0;
-        for (int slot = 0; slot < RESULT_SLOTS; slot++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
             if (match[slot]) begin
-                highest_slot = RESULT_SLOTS'(1) << slot;
+                highest_slot = SLOTS'(1) << slot;
             end
         end
     endfunction
@@ -96,16 +94,16 @@ module itria_ostage
         queue_holds = ((count == 2'd2) & ((addr[0] == read) | (addr[1] == read))) | ((count == 2'd1) & (addr[head] == read));
     endfunction
 
-    function automatic logic round_holds(input logic [RESULT_SLOTS-1:0] valid, input logic [RESULT_SLOTS-1:0][7:0] addr, input logic [7:0] read);
+    function automatic logic round_holds(input logic [SLOTS-1:0] valid, input logic [SLOTS-1:0][7:0] addr, input logic [7:0] read);
         round_holds = 1'b0;
-        for (int slot = 0; slot < RESULT_SLOTS; slot++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
             round_holds = round_holds | (valid[slot] & (addr[slot] == read));
         end
     endfunction
 
-    function automatic logic [2:0] count_slots(input logic [RESULT_SLOTS-1:0] match);
+    function automatic logic [2:0] count_slots(input logic [SLOTS-1:0] match);
         count_slots = '0;
-        for (int slot = 0; slot < RESULT_SLOTS; slot++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
             count_slots = count_slots + 3'(match[slot]);
         end
     endfunction
@@ -216,10 +214,10 @@ module itria_ostage
     // ------------------------------------------------------------------------
     // Rounded results, one register per result slot
     // ------------------------------------------------------------------------
-    logic [RESULT_SLOTS-1:0]       round_valid;
-    logic [RESULT_SLOTS-1:0][1:0]  round_antenna;
-    logic [RESULT_SLOTS-1:0][7:0]  round_addr;
-    logic [RESULT_SLOTS-1:0][63:0] round_word;
+    logic [SLOTS-1:0]       round_valid;
+    logic [SLOTS-1:0][1:0]  round_antenna;
+    logic [SLOTS-1:0][7:0]  round_addr;
+    logic [SLOTS-1:0][63:0] round_word;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -229,7 +227,7 @@ module itria_ostage
         end
     end
 
-    for (genvar slot = 0; slot < RESULT_SLOTS; slot++) begin : g_round
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_round
         logic        round_clock;
         logic [1:0]  antenna;
         logic [7:0]  addr;
@@ -317,9 +315,9 @@ module itria_ostage
     assign queues_empty = queue_busy == 4'd0;
 
     for (genvar antenna = 0; antenna < ANTENNAS; antenna++) begin : g_queue
-        logic [RESULT_SLOTS-1:0] match;
-        logic [RESULT_SLOTS-1:0] first;
-        logic [RESULT_SLOTS-1:0] second;
+        logic [SLOTS-1:0] match;
+        logic [SLOTS-1:0] first;
+        logic [SLOTS-1:0] second;
         logic [2:0]              push_count;
         logic                    push_one;
         logic                    push_two;
@@ -337,7 +335,7 @@ module itria_ostage
 
         // results of this antenna, lowest slot first
         always_comb begin
-            for (int slot = 0; slot < RESULT_SLOTS; slot++) begin
+            for (int slot = 0; slot < SLOTS; slot++) begin
                 match[slot] = round_valid[slot] & (round_antenna[slot] == 2'(antenna));
             end
             first       = lowest_slot(match);
@@ -347,7 +345,7 @@ module itria_ostage
             second_word = '0;
             first_addr  = '0;
             second_addr = '0;
-            for (int slot = 0; slot < RESULT_SLOTS; slot++) begin
+            for (int slot = 0; slot < SLOTS; slot++) begin
                 first_word  = first_word | (round_word[slot] & {64{first[slot]}});
                 second_word = second_word | (round_word[slot] & {64{second[slot]}});
                 first_addr  = first_addr | (round_addr[slot] & {8{first[slot]}});
