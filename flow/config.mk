@@ -42,10 +42,10 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
 # Floorplan
 # ============================================================================
 
-# Outline from the first synthesis at 52% utilization (cells 4,196.9 um2,
-# macros 4,604.7 um2), 1,968 sites by 590 rows; frozen at RTL freeze.
-export DIE_AREA  = 0 0 108.432 162.0
-export CORE_AREA = 1.08 1.35 107.352 160.65
+# Outline from the ten-lane synthesis at 52% utilization (cells and macros
+# 11,038.9 um2), 2,240 sites by 650 rows; frozen at RTL freeze.
+export DIE_AREA  = 0 0 123.12 178.2
+export CORE_AREA = 1.08 1.35 122.04 176.85
 
 export IO_CONSTRAINTS      = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
