@@ -59,6 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=schedule",
       "+test=stalls",
       "+test=reset_core",
       "+test=reset_apb",
@@ -68,8 +69,7 @@
       "+test=scattered",
       "+test=busy_writes",
       "+test=round_sat",
-      "+test=thresh_tie",
-      "+test=llr"
+      "+test=thresh_tie"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,6 +15,7 @@ module itria_tb;
     localparam int  RESET_HANDSHAKE_EDGES = 3;
     localparam int  START_STALL_LIMIT     = 500;
     localparam int  SYMBOL_CYCLES_LIMIT   = 20000;
+    localparam int  SYMBOL_CYCLES_SPEC    = 17208;
     localparam int  ACCURACY_LSB          = 48;
     localparam int  APB_MIN_WAITS         = 4;
     localparam int  MAX_ERRORS            = 30;
@@ -971,6 +972,8 @@ module itria_tb;
         int          gate;
         int          symbol;
         int          index;
+        bit          hold;
+        int          hold_cycles;
     } source_item_t;
 
     source_item_t source_queue [$];
@@ -981,6 +984,9 @@ module itria_tb;
     int           source_long_gap_permille = 0;
     int           source_gap_left   = 0;
     bit           source_pause      = 1'b0;
+
+    // a held beat waits hold_cycles after the previous held beat
+    longint       pace_release      = 0;
 
     // framing as the block must see it
     int           frame_left   = 0;
@@ -1009,6 +1015,9 @@ module itria_tb;
             if (item.symbol != frame_symbol || item.index != frame_index)
                 fail($sformatf("bench framing: beat %0d of stimulus %0d inside beat %0d of stimulus %0d",
                                item.index, item.symbol, frame_index, frame_symbol));
+`ifdef ITRIA_PILOT_PORT_CHECK
+            expect_pilot_word(frame_index);
+`endif
             frame_left--;
             frame_index++;
             if (frame_left == 0)
@@ -1045,6 +1054,8 @@ module itria_tb;
         if (head.gate > gate_open)
             return 1'b0;
         if (head.first && settings_settling())
+            return 1'b0;
+        if (head.hold && cycle < pace_release + head.hold_cycles)
             return 1'b0;
         if (source_gap_left > 0) begin
             source_gap_left--;
@@ -1107,6 +1118,9 @@ module itria_tb;
         stall_watch = 1'b0;
         held_valid[0] = 1'b0;
         held_valid[1] = 1'b0;
+`ifdef ITRIA_PILOT_PORT_CHECK
+        forget_pilot_words();
+`endif
     endfunction
 
     // ========================================================================
@@ -1214,6 +1228,8 @@ module itria_tb;
         end
         if (pil_valid && pil_ready) begin
             source_presenting = 1'b0;
+            if (source_item.hold)
+                pace_release = cycle;
             if (stall_watch) begin
                 stall_beats++;
                 if (stall_beats > 16 || frame_left <= 1)
@@ -1285,6 +1301,89 @@ module itria_tb;
     end
 
     // ========================================================================
+    // Pilot buffer port
+    // ========================================================================
+
+`ifdef ITRIA_PILOT_PORT_CHECK
+    // Ingest writes one word per pilot index in stream order, so the group of
+    // each write follows from the beats taken. A solver read must find the
+    // word written by the group that now holds its ring slot, and that group
+    // must be the one that the solver names. The slot test also catches a
+    // word left by an older group of the same index.
+    typedef struct {
+        int     group;
+        int     tone;
+        longint ordinal;
+    } pilot_word_t;
+
+    pilot_word_t pilot_words_due [$];
+    pilot_word_t pilot_word      [128];
+    longint      slot_ordinal    [6];
+    longint      groups_taken    = 0;
+    longint      port_writes     = 0;
+    longint      port_reads      = 0;
+
+    function automatic void expect_pilot_word(int beat_index);
+        pilot_word_t word;
+        int          i;
+
+        if (beat_index % 2 == 0)
+            return;
+        i = beat_index / 2;
+        if (i % 24 == 0)
+            groups_taken++;
+        word.group = i / 24;
+        word.tone = i % 24;
+        word.ordinal = groups_taken;
+        pilot_words_due.push_back(word);
+    endfunction
+
+    function automatic void forget_pilot_words();
+        pilot_words_due.delete();
+        foreach (pilot_word[address])
+            pilot_word[address] = '{group: -1, tone: -1, ordinal: -1};
+        foreach (slot_ordinal[slot])
+            slot_ordinal[slot] = -1;
+    endfunction
+
+    initial
+        forget_pilot_words();
+
+    always @(posedge clk) begin
+        int          address;
+        int          group;
+        pilot_word_t word;
+
+        address = int'(dut.pram_addr);
+        group = int'(dut.sol_pram_group);
+        if (checks_on && !core_reset_watch && dut.sol_pram_re) begin
+            port_reads++;
+            word = pilot_word[address];
+            if (word.ordinal < 0)
+                fail($sformatf("solver reads pilot word %0d for group %0d, not written since reset", address, group));
+            else if (word.ordinal != slot_ordinal[address / 24])
+                fail($sformatf("solver reads pilot word %0d for group %0d before ingest writes it: the word holds tone %0d of an older group %0d",
+                               address, group, word.tone, word.group));
+            else if (word.group != group)
+                fail($sformatf("solver reads pilot word %0d for group %0d, but ingest last wrote it for group %0d",
+                               address, group, word.group));
+        end
+        if (checks_on && !core_reset_watch && dut.pram_we) begin
+            port_writes++;
+            if (pilot_words_due.size() == 0) begin
+                fail($sformatf("ingest writes pilot word %0d with no pilot index due", address));
+            end else begin
+                word = pilot_words_due.pop_front();
+                if (address % 24 != word.tone)
+                    fail($sformatf("ingest writes tone %0d of group %0d at word %0d", word.tone, word.group, address));
+                pilot_word[address] = word;
+                slot_ordinal[address / 24] = word.ordinal;
+            end
+        end
+    end
+`endif
+
+    // ========================================================================
     // Script helpers
     // ========================================================================
 
@@ -1292,8 +1391,17 @@ module itria_tb;
         // checks that could not run
         if (llr_checked == 0)
             fail("no LLR cycle was compared");
-        if (test_name != "llr" && symbols_checked == 0)
+        if (symbols_checked == 0)
             fail("no symbol was checked");
+`ifdef ITRIA_PILOT_PORT_CHECK
+        if (port_reads == 0 || port_writes == 0)
+            fail($sformatf("the pilot buffer port check saw %0d solver reads and %0d ingest writes", port_reads, port_writes));
+        if (pilot_words_due.size() > 0)
+            fail($sformatf("%0d pilot words taken but never written to the pilot buffer", pilot_words_due.size()));
+        $display("%s: %0d solver reads of the pilot buffer checked against %0d ingest writes", test_name, port_reads, port_writes);
+`else
+        $display("%s: pilot buffer port check not compiled in", test_name);
+`endif
         if (truth_symbols != truth_checked_symbols)
             fail($sformatf("%0d of %0d symbols with a planted channel could not be held to it",
                            truth_symbols - truth_checked_symbols, truth_symbols));
@@ -1427,6 +1535,8 @@ module itria_tb;
             item.gate = k == 0 ? gate : 0;
             item.symbol = index;
             item.index = k;
+            item.hold = 1'b0;
+            item.hold_cycles = 0;
             source_queue.push_back(item);
         end
         return index;
@@ -1443,6 +1553,8 @@ module itria_tb;
             item.gate = k == 0 ? gate : 0;
             item.symbol = -1;
             item.index = k;
+            item.hold = 1'b0;
+            item.hold_cycles = 0;
             source_queue.push_back(item);
         end
     endfunction
@@ -1555,18 +1667,23 @@ module itria_tb;
 
     // symbols back to back, each with its own settings written while the
     // one before it streams
-    task automatic play(pilot_symbol list [$]);
+    task automatic play(pilot_symbol list [$], bit paced = 1'b0);
         int base;
+        int index;
         int gates [$];
 
         base = symbols_started;
         configure(list[0].cfg);
         enable();
-        void'(send(list[0], 0));
+        index = send(list[0], 0);
+        if (paced)
+            pace_groups(index);
         for (int n = 1; n < list.size(); n++) begin
             gate_next++;
             gates.push_back(gate_next);
-            void'(send(list[n], gate_next));
+            index = send(list[n], gate_next);
+            if (paced)
+                pace_groups(index);
         end
         for (int n = 1; n < list.size(); n++) begin
             wait_started(base + n, 100000);
@@ -1650,6 +1767,159 @@ module itria_tb;
         $display("FIGURE symbol_cycles %0d", spacing);
         if (spacing > SYMBOL_CYCLES_LIMIT)
             fail($sformatf("symbols are spaced by %0d cycles, over the limit of %0d", spacing, SYMBOL_CYCLES_LIMIT));
+        if (spacing > SYMBOL_CYCLES_SPEC)
+            fail($sformatf("symbols are spaced by %0d cycles, over the specified %0d", spacing, SYMBOL_CYCLES_SPEC));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Solve schedule: one stream, one CDM group, late last beats
+    // ------------------------------------------------------------------------
+
+    // last estimate of a symbol on either stream, or -1 while open
+    function automatic longint close_cycle(pilot_symbol stim);
+        symbol_record record;
+
+        record = record_of(stim);
+        if (record == null || !record.closed[0] || !record.closed[1])
+            return -1;
+        return record.close_cycle[0] > record.close_cycle[1] ? record.close_cycle[0] : record.close_cycle[1];
+    endfunction
+
+    // Symbols of one setting back to back with the source and sinks ready.
+    // The mean spacing of their last estimates is held to the solver cycles
+    // that the reference gives, which must equal the stated figure.
+    task automatic back_to_back(string name, pilot_symbol list [$], int stated, int limit, output real spacing);
+        expectation own;
+        int         expected;
+        longint     first;
+        longint     last;
+
+        own = new();
+        own.compute(list[0].cfg, list[0].beats, lsq);
+        expected = own.symbol_solve_cycles(list[0].cfg);
+        if (expected != stated)
+            fail($sformatf("%s: the stimulus needs %0d solver cycles a symbol, not %0d", name, expected, stated));
+
+        configure(list[0].cfg);
+        enable();
+        foreach (list[n])
+            void'(send(list[n], 0));
+        wait_idle(limit);
+
+        first = close_cycle(list[0]);
+        last = close_cycle(list[list.size() - 1]);
+        spacing = -1.0;
+        if (first < 0 || last < 0) begin
+            fail($sformatf("%s: a symbol did not close", name));
+            return;
+        end
+        spacing = real'(last - first) / real'(list.size() - 1);
+        $display("%s: %0d symbols of %0d PRBs spaced by %0.1f cycles, specified %0d", name, list.size(),
+                 list[0].cfg.nprb, spacing, stated);
+        if (spacing > real'(stated))
+            fail($sformatf("%s: symbols spaced by %0.1f cycles, over the specified %0d", name, spacing, stated));
+    endtask
+
+    // active ports of one CDM group in every group of a stimulus
+    function automatic void check_cdm_active(pilot_symbol stim, int g, logic [1:0] wanted);
+        expectation own;
+
+        own = new();
+        own.compute(stim.cfg, stim.beats, lsq);
+        for (int grp = 0; grp < own.detected.size(); grp++)
+            if ((stim.cfg.served[2 * g +: 2] | own.detected[grp][2 * g +: 2]) != wanted)
+                fail($sformatf("stimulus %s group %0d: CDM group %0d has active ports %02b, not %02b", stim.name, grp, g,
+                               stim.cfg.served[2 * g +: 2] | own.detected[grp][2 * g +: 2], wanted));
+    endfunction
+
+    // Hold the beat that completes each group until the solver would have
+    // finished the group before it, give or take an offset from the list.
+    int pace_offsets [12] = '{0, 2, -3, 5, 1, 9, -6, 3, 14, 0, 7, 20};
+    int pace_count        = 0;
+    int pace_carry        = 0;
+
+    function automatic void pace_groups(int index);
+        pilot_symbol stim;
+        expectation  own;
+        int          completing [$];
+        int          wait_cycles [$];
+
+        stim = stims[index];
+        own = new();
+        own.compute(stim.cfg, stim.beats, lsq);
+        for (int grp = 0; grp < stim.groups; grp++) begin
+            completing.push_back(48 * grp + 2 * group_tones(int'(stim.cfg.nprb), grp) - 1);
+            wait_cycles.push_back(pace_count == 0 ? 0 : pace_carry + pace_offsets[pace_count % 12]);
+            pace_carry = own.group_solve_cycles(stim.cfg, grp);
+            pace_count++;
+        end
+        foreach (source_queue[n]) begin
+            if (source_queue[n].symbol != index)
+                continue;
+            foreach (completing[k]) begin
+                if (source_queue[n].index == completing[k]) begin
+                    source_queue[n].hold = 1'b1;
+                    source_queue[n].hold_cycles = wait_cycles[k];
+                end
+            end
+        end
+    endfunction
+
+    task automatic run_schedule();
+        pilot_symbol list [$];
+        pilot_symbol stim;
+        sym_cfg_t    cfg;
+        real         spacing;
+        longint      start;
+
+        // all four ports on the served stream
+        load_lsq(3'b100);
+        cfg = make_cfg(273, 0, 31'h0246_1357, 31'h0135_7246, 4'b1111, 16'd512, 16'd8);
+        for (int n = 0; n < 3; n++) begin
+            stim = new($sformatf("one stream %0d", n), cfg);
+            for (int p = 0; p < 4; p++)
+                plant_range(stim, p, 0, 68, 500.0, 0.2);
+            stim.synthesize(rng, 8.0);
+            list.push_back(stim);
+        end
+        back_to_back("one stream", list, SYMBOL_CYCLES_SPEC, 70000, spacing);
+
+        // CDM group 1 empty in every group
+        list.delete();
+        cfg = make_cfg(273, 7, 31'h0777_0001, 31'h0001_0777, 4'b0011, 16'd1024, 16'd8);
+        for (int n = 0; n < 3; n++) begin
+            stim = new($sformatf("CDM group 1 empty %0d", n), cfg);
+            plant_range(stim, 0, 0, 68, 500.0, 0.2);
+            plant_range(stim, 1, 0, 68, 500.0, 0.2);
+            stim.synthesize(rng, 8.0);
+            check_cdm_active(stim, 1, 2'b00);
+            list.push_back(stim);
+        end
+        back_to_back("CDM group 1 empty", list, 68 * cdm_solve_cycles(4) + cdm_solve_cycles(1), 40000, spacing);
+
+        // the last beat of every group as late as the solver allows
+        list.delete();
+        load_lsq(3'b111);
+        sink_ready_percent = '{90, 90};
+        stim = truth_symbol("late last beats A", make_cfg(48, 3, 31'h0123_0321, 31'h0321_0123, 4'b0101, 16'd512, 16'd16));
+        plant_range(stim, 1, 2, 6, 200.0, 0.3);
+        plant_range(stim, 3, 5, 11, 200.0, 0.3);
+        stim.synthesize(rng, 0.0);
+        list.push_back(stim);
+        stim = truth_symbol("late last beats B", make_cfg(41, 0, 31'h0456_0654, 31'h0654_0456, 4'b1010, 16'd512, 16'd16));
+        plant_range(stim, 0, 0, 3, 200.0, 0.3);
+        plant_range(stim, 2, 7, 10, 200.0, 0.3);
+        stim.synthesize(rng, 0.0);
+        list.push_back(stim);
+        stim = truth_symbol("late last beats C", make_cfg(30, 50, 31'h0789_0987, 31'h0987_0789, 4'b0001, 16'd512, 16'd16));
+        plant_range(stim, 1, 0, 7, 200.0, 0.3);
+        plant_range(stim, 2, 3, 7, 200.0, 0.3);
+        stim.synthesize(rng, 0.0);
+        list.push_back(stim);
+        start = cycle;
+        play(list, 1'b1);
+        wait_idle(40000);
+        $display("late last beats: %0d groups paced over %0d cycles", pace_count, cycle - start);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1774,6 +2044,28 @@ module itria_tb;
         sink_force = '{1, 1};
         wait_idle(20000);
         sink_force = '{-1, -1};
+
+        // Full-band symbols with every port active while both sinks stall at
+        // random and for long spells, so that steps with two estimate writes
+        // for one antenna meet stalled readers
+        list.delete();
+        cfg = make_cfg(273, 9, 31'h0ACE_0BDF, 31'h0BDF_0ACE, 4'b0101, 16'd512, 16'd8);
+        stim = new("full band stalled", cfg);
+        for (int p = 0; p < 4; p++)
+            plant_range(stim, p, 0, 68, p % 2 ? 300.0 : 500.0, 0.2);
+        stim.synthesize(rng, 8.0);
+        check_four_active(stim);
+        list.push_back(stim);
+        cfg = make_cfg(273, 2, 31'h0BDF_0ACE, 31'h0ACE_0BDF, 4'b1111, 16'd512, 16'd8);
+        stim = new("full band on one stream stalled", cfg);
+        for (int p = 0; p < 4; p++)
+            plant_range(stim, p, 0, 68, 500.0, 0.2);
+        stim.synthesize(rng, 8.0);
+        list.push_back(stim);
+        sink_ready_percent = '{55, 40};
+        sink_long_permille = '{1, 1};
+        play(list);
+        wait_idle(150000);
     endtask
 
     // ------------------------------------------------------------------------
@@ -2104,6 +2396,8 @@ module itria_tb;
         pilot_symbol list [$];
         pilot_symbol stim;
         real         magnitude [4] = '{0.0, 45.0, 28.0, 20.25};
+        logic [3:0]  sets [5] = '{4'b1100, 4'b1001, 4'b0110, 4'b0011, 4'b1111};
+        real         spacing [4];
 
         load_lsq(3'b111);
         sink_ready_percent = '{80, 80};
@@ -2139,7 +2433,96 @@ module itria_tb;
 
         play(list);
         wait_idle(40000);
+
+        // Symbols of 1 to 3 PRBs with served and detected ports, and symbols
+        // whose partial last group has detected ports only
+        list.delete();
+        for (int r = 1; r <= 3; r++) begin
+            for (int c = 0; c < 5; c++) begin
+                logic [3:0] active;
+                logic [3:0] served;
+
+                active = sets[c];
+                served = active & (c % 2 ? 4'b1010 : 4'b0101);
+                stim = truth_symbol($sformatf("%0d PRBs, active %04b", r, active),
+                                    make_cfg(r, 50 * c + r, 31'h0110_0000 + 8 * r + c, 31'h0220_0000 + 8 * r + c, served,
+                                             16'd512, 16'd16));
+                for (int p = 0; p < 4; p++)
+                    if (active[p] && !served[p])
+                        stim.plant(rng, 0, p, 200.0, 0.3);
+                stim.synthesize(rng, 0.0);
+                list.push_back(stim);
+
+                stim = truth_symbol($sformatf("%0d PRBs last, active %04b", 4 + r, active),
+                                    make_cfg(4 + r, 60 * c + r, 31'h0330_0000 + 8 * r + c, 31'h0440_0000 + 8 * r + c, 4'b0000,
+                                             16'd512, 16'd16));
+                for (int p = 0; p < 4; p++) begin
+                    if (sets[(c + 2) % 5][p])
+                        stim.plant(rng, 0, p, 200.0, 0.3);
+                    if (active[p])
+                        stim.plant(rng, 1, p, 200.0, 0.3);
+                end
+                stim.synthesize(rng, 0.0);
+                list.push_back(stim);
+            end
+        end
+        check_partial_sets(list);
+        play(list);
+        wait_idle(40000);
+
+        // Solver cycles of a group of 1, 2 and 3 PRBs, from the spacing of
+        // symbols of two full groups with and without a partial group
+        sink_ready_percent = '{100, 100};
+        for (int r = 0; r <= 3; r++) begin
+            sym_cfg_t cfg;
+            int       stated;
+
+            list.delete();
+            cfg = make_cfg(8 + r, 20 * r, 31'h0550_0000 + r, 31'h0660_0000 + r, 4'b0101, 16'd512, 16'd16);
+            for (int n = 0; n < 3; n++) begin
+                stim = truth_symbol($sformatf("%0d PRBs spaced %0d", 8 + r, n), cfg);
+                stim.synthesize(rng, 0.0);
+                list.push_back(stim);
+            end
+            stated = 4 * cdm_solve_cycles(4) + (r > 0 ? 2 * cdm_solve_cycles(r) : 0);
+            back_to_back($sformatf("%0d PRBs", 8 + r), list, stated, 10000, spacing[r]);
+            if (r > 0)
+                $display("groups of %0d PRBs: %0.1f solver cycles per CDM group, specified %0d", r,
+                         (spacing[r] - spacing[0]) / 2.0, cdm_solve_cycles(r));
+        end
     endtask
+
+    // each active set in both CDM groups of a group of 1, 2 and 3 PRBs
+    function automatic void check_partial_sets(pilot_symbol list [$]);
+        bit    seen [3][2][4];
+        string missing;
+
+        foreach (list[n]) begin
+            expectation own;
+
+            own = new();
+            own.compute(list[n].cfg, list[n].beats, lsq);
+            for (int grp = 0; grp < own.detected.size(); grp++) begin
+                int         prbs;
+                logic [3:0] active;
+
+                prbs = group_tones(int'(list[n].cfg.nprb), grp) / 6;
+                if (prbs == 4)
+                    continue;
+                active = list[n].cfg.served | own.detected[grp];
+                for (int g = 0; g < 2; g++)
+                    seen[prbs - 1][g][int'(active[2 * g +: 2])] = 1'b1;
+            end
+        end
+        missing = "";
+        for (int r = 1; r <= 3; r++)
+            for (int g = 0; g < 2; g++)
+                for (int set = 0; set < 4; set++)
+                    if (!seen[r - 1][g][set])
+                        missing = {missing, $sformatf(" (%0d PRBs, CDM %0d, S %0d)", r, g, set)};
+        if (missing != "")
+            fail({"stimulus misses active sets:", missing});
+    endfunction
 
     // ------------------------------------------------------------------------
     // Scrambling settings per CDM group, written late
@@ -2678,6 +3061,16 @@ module itria_tb;
         clk_cycles(800);
     endtask
 
+    function automatic real watchdog_ns(string name);
+        case (name)
+            "workload": return 160000.0;
+            "schedule": return 200000.0;
+            "stalls":   return 200000.0;
+            "partial":  return 120000.0;
+            default:    return 90000.0;
+        endcase
+    endfunction
+
     initial begin : main
         void'($value$plusargs("test=%s", test_name));
         if (!$value$plusargs("seed=%d", seed)) begin
@@ -2694,7 +3087,7 @@ module itria_tb;
 
         fork
             begin : watchdog
-                #(test_name == "workload" ? 160000.0 : 90000.0);
+                #(watchdog_ns(test_name));
                 if (!finished) begin
                     $display("ERROR: watchdog: %s has not finished after %0t", test_name, $realtime);
                     $display("BENCH FAIL: %s watchdog", test_name);
@@ -2706,8 +3099,12 @@ module itria_tb;
         power_up();
         case (test_name)
             "workload":    run_workload();
+            "schedule":    run_schedule();
             "stalls":      run_stalls();
-            "reset_core":  run_reset_core();
+            "reset_core":  begin
+                run_reset_core();
+                run_llr();
+            end
             "reset_apb":   run_reset_apb();
             "active_sets": run_active_sets();
             "partial":     run_partial();
@@ -2716,7 +3113,6 @@ module itria_tb;
             "busy_writes": run_busy_writes();
             "round_sat":   run_round_sat();
             "thresh_tie":  run_thresh_tie();
-            "llr":         run_llr();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -158,6 +158,16 @@ package itria_tb_pkg;
         return (set - 1) * 72 + pos * 12 + par * 6 + tap;
     endfunction
 
+    // solver cycles of one CDM group whose active set is not empty
+    function automatic int cdm_solve_cycles(int prbs);
+        case (prbs)
+            1:       return 36;
+            2:       return 72;
+            3:       return 96;
+            default: return 126;
+        endcase
+    endfunction
+
     function automatic int signed_field(logic [31:0] word, int q);
         logic signed [9:0] field;
 
@@ -418,6 +428,28 @@ package itria_tb_pkg;
         int              sat_low;
         int              edge_high;
         int              edge_low;
+
+        // solver cycles of one group, and of the whole symbol
+        function int group_solve_cycles(sym_cfg_t cfg, int grp);
+            logic [3:0] active;
+            int         cycles;
+
+            active = cfg.served | detected[grp];
+            cycles = 0;
+            for (int g = 0; g < 2; g++)
+                if (active[2 * g +: 2] != 2'b00)
+                    cycles += cdm_solve_cycles(group_tones(int'(cfg.nprb), grp) / 6);
+            return cycles;
+        endfunction
+
+        function int symbol_solve_cycles(sym_cfg_t cfg);
+            int cycles;
+
+            cycles = 0;
+            for (int grp = 0; grp < detected.size(); grp++)
+                cycles += group_solve_cycles(cfg, grp);
+            return cycles;
+        endfunction
 
         function logic [15:0] round_count(longint acc);
             longint h;
