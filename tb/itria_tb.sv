@@ -1787,7 +1787,9 @@ module itria_tb;
 
     // Symbols of one setting back to back with the source and sinks ready.
     // The mean spacing of their last estimates is held to the solver cycles
-    // that the reference gives, which must equal the stated figure.
+    // that the reference gives, which must equal the stated figure. The
+    // final symbol only follows: with nothing behind it, its last estimate
+    // leaves up to 20 cycles early, so the spacing ends at the one before.
     task automatic back_to_back(string name, pilot_symbol list [$], int stated, int limit, output real spacing);
         expectation own;
         int         expected;
@@ -1807,14 +1809,14 @@ module itria_tb;
         wait_idle(limit);
 
         first = close_cycle(list[0]);
-        last = close_cycle(list[list.size() - 1]);
+        last = close_cycle(list[list.size() - 2]);
         spacing = -1.0;
         if (first < 0 || last < 0) begin
             fail($sformatf("%s: a symbol did not close", name));
             return;
         end
-        spacing = real'(last - first) / real'(list.size() - 1);
-        $display("%s: %0d symbols of %0d PRBs spaced by %0.1f cycles, specified %0d", name, list.size(),
+        spacing = real'(last - first) / real'(list.size() - 2);
+        $display("%s: %0d symbols of %0d PRBs spaced by %0.1f cycles, specified %0d", name, list.size() - 1,
                  list[0].cfg.nprb, spacing, stated);
         if (spacing > real'(stated))
             fail($sformatf("%s: symbols spaced by %0.1f cycles, over the specified %0d", name, spacing, stated));
@@ -1875,19 +1877,19 @@ module itria_tb;
         // all four ports on the served stream
         load_lsq(3'b100);
         cfg = make_cfg(273, 0, 31'h0246_1357, 31'h0135_7246, 4'b1111, 16'd512, 16'd8);
-        for (int n = 0; n < 3; n++) begin
+        for (int n = 0; n < 4; n++) begin
             stim = new($sformatf("one stream %0d", n), cfg);
             for (int p = 0; p < 4; p++)
                 plant_range(stim, p, 0, 68, 500.0, 0.2);
             stim.synthesize(rng, 8.0);
             list.push_back(stim);
         end
-        back_to_back("one stream", list, SYMBOL_CYCLES_SPEC, 70000, spacing);
+        back_to_back("one stream", list, SYMBOL_CYCLES_SPEC, 90000, spacing);
 
         // CDM group 1 empty in every group
         list.delete();
         cfg = make_cfg(273, 7, 31'h0777_0001, 31'h0001_0777, 4'b0011, 16'd1024, 16'd8);
-        for (int n = 0; n < 3; n++) begin
+        for (int n = 0; n < 4; n++) begin
             stim = new($sformatf("CDM group 1 empty %0d", n), cfg);
             plant_range(stim, 0, 0, 68, 500.0, 0.2);
             plant_range(stim, 1, 0, 68, 500.0, 0.2);
@@ -1895,7 +1897,7 @@ module itria_tb;
             check_cdm_active(stim, 1, 2'b00);
             list.push_back(stim);
         end
-        back_to_back("CDM group 1 empty", list, 68 * cdm_solve_cycles(4) + cdm_solve_cycles(1), 40000, spacing);
+        back_to_back("CDM group 1 empty", list, 68 * cdm_solve_cycles(4) + cdm_solve_cycles(1), 50000, spacing);
 
         // the last beat of every group as late as the solver allows
         list.delete();
@@ -2479,7 +2481,7 @@ module itria_tb;
 
             list.delete();
             cfg = make_cfg(8 + r, 20 * r, 31'h0550_0000 + r, 31'h0660_0000 + r, 4'b0101, 16'd512, 16'd16);
-            for (int n = 0; n < 3; n++) begin
+            for (int n = 0; n < 4; n++) begin
                 stim = truth_symbol($sformatf("%0d PRBs spaced %0d", 8 + r, n), cfg);
                 stim.synthesize(rng, 0.0);
                 list.push_back(stim);
