@@ -23,6 +23,19 @@ define run_simulation
 	    || { tail -30 $(3); exit 1; }
 endef
 
+# The testbench's pilot buffer port check is compiled in by a define.
+define newline
+
+
+endef
+
+# $(1) file list, $(2) top module, $(3) log, $(4) plusargs
+define run_checked_bench
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) +define+ITRIA_PILOT_PORT_CHECK $(4) \
+	    > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+	grep -q '^BENCH PASS' $(3) || { tail -30 $(3); exit 1; }
+endef
+
 # ============================================================================
 # Equivalence of a netlist with the RTL
 # ============================================================================
