@@ -16,7 +16,7 @@ PLACED_NETLIST := $(BUILD)/place.v
 
 # Every step runs, even after a failure, and the table at the end gives each
 # result and time.
-CI_STEPS := check-function check-place check-equivalence check-early check-floorplan check-scan check-reset
+CI_STEPS := check-function check-pilot-port check-place check-equivalence check-early check-floorplan check-scan check-reset
 
 ci:
 	@mkdir -p $(CHECKS)
@@ -85,6 +85,12 @@ check-scan: $(PLACED_NETLIST)
 # ============================================================================
 
 include tests/reset/reset.mk
+
+# ============================================================================
+# Pilot buffer port check
+# ============================================================================
+
+include tests/pilot/pilot.mk
 
 # ============================================================================
 # Routed design: clock tree, scan on the final netlist
