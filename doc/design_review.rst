@@ -139,6 +139,49 @@ and a minor one leaves a behaviour unstated.
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 
 
+The change from eight to ten lanes (specification, section 5.4) was
+reviewed in the same way, with the requirements and the plan only. The
+schedule arithmetic held (252 cycles for a four-PRB group, one coefficient
+read per cycle, at most two estimate writes for one antenna in a step). The
+faults found between the solver and its neighbours are listed below.
+
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| ID  | Failing case                         | Severity | Fix                                  | Covered by             |
++=====+======================================+==========+======================================+========================+
+| T1  | Readers that take the read slots in  | Serious  | A reader takes every read slot that  | schedule, workload     |
+|     | turn get two of six each once the    |          | the other does not want, and sends   |                        |
+|     | writes take two. With all four ports |          | both ports of a word from one read:  |                        |
+|     | on one stream a group puts 96 beats  |          | 48 reads a group against 168 free    |                        |
+|     | out but gets 84 reads in its 252     |          | slots (specification, section 5.2).  |                        |
+|     | cycles, so groups space at 288 and   |          |                                      |                        |
+|     | the gain of the two lanes is lost.   |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| T2  | Handshake outputs gated with the     | Serious  | Already fixed in the design (S2):    | reset_core, four-state |
+|     | asynchronously asserted reset can    |          | the handshake flops clear on the     | reset simulation       |
+|     | fall inside the sink's setup window. |          | first clk edge that sees the         |                        |
+|     |                                      |          | synchronised reset.                  |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| T3  | The classes read the last tones of a | Serious  | A group's solve starts only when its | schedule, pilot buffer |
+|     | group within a few cycles of its     |          | detection has ended and ingest has   | port check             |
+|     | detection ending, while ingest's     |          | written its last pilot word          |                        |
+|     | write of the last pilot word can     |          | (specification, section 5.4).        |                        |
+|     | still be waiting for the port, so    |          |                                      |                        |
+|     | the last tones are solved with the   |          |                                      |                        |
+|     | word left by the group five before.  |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| T4  | Reloading a whole window at a change | Serious  | Each window is an eight-entry ring   | workload, stalls       |
+|     | of class needs eight reads in a      |          | that keeps the pilots consecutive    |                        |
+|     | six-cycle step, so the solver stalls |          | classes share and loads an entry as  |                        |
+|     | two cycles a reload and pil_ready    |          | soon as its last tap has been issued |                        |
+|     | stays low for eight.                 |          | (specification, section 5.4).        |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| T5  | The stream order was stated nowhere, | Minor    | The order is stated (specification,  | every run              |
+|     | so a reordered schedule could not be |          | section 2.8), and a reader starts a  |                        |
+|     | checked against it.                  |          | group only after all of it is        |                        |
+|     |                                      |          | written.                             |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+
+
 2. Coverage
 ===========
 
