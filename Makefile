@@ -163,6 +163,26 @@ $(BUILD)/final_timing.rpt: $(RESULTS)/6_final.def
 $(BUILD)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	$(call draw_layout,flow/picture.tcl,$<,$@)
 
+# ============================================================================
+# Feed points of the sign-off IR check
+# ============================================================================
+
+# The committed feed points follow the routed grid. check-feeds fails when
+# they no longer do, and make feeds writes them again.
+FEEDS := signoff/$(DESIGN).feeds.toml
+
+.PHONY: feeds check-feeds
+
+feeds: $(FINAL)/$(DESIGN).def flow/m8_feeds.py
+	python3 flow/m8_feeds.py $< $(FEEDS)
+
+check-feeds: $(FINAL)/$(DESIGN).def flow/m8_feeds.py
+	mkdir -p $(BUILD)/feeds
+	python3 flow/m8_feeds.py $< $(BUILD)/feeds/$(DESIGN).feeds.toml
+	cmp $(BUILD)/feeds/$(DESIGN).feeds.toml $(FEEDS) \
+	    || { echo "check-feeds: $(FEEDS) does not match the routed grid; run make feeds"; exit 1; }
+	@echo "check-feeds: $(FEEDS) matches the routed grid"
+
 clean:
 	rm -rf $(BUILD)
 

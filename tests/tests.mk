@@ -109,7 +109,7 @@ check-scan-final: finish
 
 # The sign-off command first, then every own script; all run, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := signoff-run check-clock check-scan-final check-floorplan check-reset \
+SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floorplan check-reset \
                  check-abutment check-pair check-equivalence
 
 signoff-run: finish
