@@ -136,9 +136,11 @@ foreach ram $est_rams \
 # Coefficient table at the centre of the lanes
 # ============================================================================
 
-# The lanes of port 0 stand west of the table and those of port 1 east of it,
-# level with their pilot buffers, so the table sits midway between the
-# pilot column and the estimate columns, level with the middle of the column.
+# Every slot reads the windows of all four antennas, which sit east of the
+# pilot column, and takes its coefficient word from the table. The table
+# therefore sits midway between the pilot column and the estimate columns,
+# level with the middle of the column, and the placer spreads the slots
+# around it.
 set coef_ram [lindex $coef_rams 0]
 lassign [size_of $coef_ram] coef_width coef_height
 set lanes_x0 [expr {$pilot_x + $pilot_width}]
