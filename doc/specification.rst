@@ -21,6 +21,10 @@ instance from north to south in exactly two register stages.
 The ports and registers are given in the ITRIA-CE interface description.
 This document gives the processing, bit exactly, and the implementation.
 
+The RTL is frozen at commit eeb1e3e, with ten lanes and the outline of the
+floorplan and clocking description, section 1.3. A later change to the RTL
+needs a reason from a report, a review or a failing test.
+
 2. Processing
 =============
 
