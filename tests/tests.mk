@@ -37,9 +37,10 @@ ci:
 # Testbench on the RTL
 # ============================================================================
 
-# MUTANTS=1 adds the mutant check to the testbench run.
+# MUTANTS=1 adds the mutant check to the testbench run. Coverage is checked
+# from RTL freeze on.
 MUTANTS         ?= 1
-FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CHECKS)/function
