@@ -5,14 +5,14 @@ ITRIA-CE floorplan and clocking
 ITRIA-CE takes pilots in on its west edge, sends estimates out of its east
 edge and passes the LLR bus from its north edge to its south edge. The
 floorplan follows that flow. The macro is flat, with nine memories and
-33,710 placed cells (taps and fill not counted), and it is clocked at
+45,644 placed cells (taps and fill not counted), and it is clocked at
 1228.8 MHz (813.8 ps).
 
-The figures in this document are those of the finished layout and of its
-sign-off, unless they are marked as estimates or as not yet measured. The
-memories have a typical Liberty view only, which stands in at every corner
-with a derate of 10%. Every timing figure through a memory is therefore an
-estimate (section 7).
+The figures in this document are those of the ten-lane layout (run r10) and
+of the sign-off run on it (r11), unless they are marked as estimates or as
+not yet measured. The memories have a typical Liberty view only, which
+stands in at every corner with a derate of 10%. Every timing figure through
+a memory is therefore an estimate (section 7).
 
 1. Outline
 ==========
@@ -39,52 +39,60 @@ straps.
 1.2 Standard cells
 ------------------
 
-The statement of work planned about 48,000 placed cells. That figure was an
-estimate. The design synthesises to 26,657 cells and places to 33,710, with
-the lane count at the planned 8. The solver schedule holds exactly eight
-multiply-accumulates in a tap step, so another lane count would change the
-architecture. The planned size is corrected to the measured one, and the
-design is neither padded nor cut.
+The statement of work planned about 48,000 placed cells. The design has
+ten lanes in five slots (specification, section 5.4). It synthesises to
+41,486 cells (run r09) and places to 45,644 (run r10), and the planned size
+is corrected to that measured figure. The design is neither padded nor
+cut. The eight-lane figures are recorded in the runs table.
+
+The placed count was taken from the detailed placement log of r10, which
+reports 49,375 standard cells. Of these, 3,731 are tap and end cells (733
+taps, and 2,998 end cells at the two ends of each of the 1,499 row
+segments), counted by master in the placed DEF and left out. Fill is
+inserted only after routing, so the placed design holds none.
 
 The cell count, cell area and core utilisation at each stage are listed
 below. Cell counts and areas leave out taps and fill, and the utilisation
-counts cells, taps and macros over the core. A figure that was not
-recorded at a stage is shown as "..".
+counts cells, taps and macros over the core.
 
-=========================  ======  ===============  ===========
-Stage                      Cells   Cell area (um2)  Utilisation
-=========================  ======  ===============  ===========
-First synthesis            26,568  4,196.9          52.0%
-Synthesis and floorplan    26,657  ..               52.4%
-Placement                  33,710  ..               57.6%
-Final                      ..      5,421.9          59.8%
-=========================  ======  ===============  ===========
+=========================  ======  ===============  ===========  ===
+Stage                      Cells   Cell area (um2)  Utilisation  Run
+=========================  ======  ===============  ===========  ===
+Synthesis                  41,486  6,434.2          52.0%        r09
+Placement                  45,644  7,710.3          58.5%        r10
+Final                      52,116  8,250.6          61.1%        r10
+=========================  ======  ===============  ===========  ===
 
-SLVT cells make up 8.4% of the final cells, against a limit of 32%.
+SLVT cells make up 9.3% of the final cells (4,851 of 52,116, run r11),
+against a limit of 32%.
 
 1.3 Outline
 -----------
 
-The outline was derived from the first synthesis. At 52% starting
-utilisation the cells and macros (8,801.6 um2) need a core of 16,926 um2,
-which at an aspect of 1.5 is 106.2 um by 159.3 um. The core is rounded
-to whole sites and rows, and the die adds an inset of 1.08 um (20 sites) on
-the west and east sides and 1.35 um (5 rows) on the north and south sides.
-The outline is given below.
+The outline was derived from the ten-lane synthesis (run r09). At 52%
+starting utilisation the cells and macros (11,038.9 um2) need a core of
+21,229 um2, which at an aspect of 1.5 would be 119.0 um by 178.4 um.
+
+The die height must be a whole number of the modem's M8 pitches of 16.2 um
+for each net, so that every instance of the column meets the chip's straps
+at the same offsets (section 8.4). With an inset of 1.35 um (5 rows) on the
+north and south sides, a die around that core would be 181.1 um high, or
+11.18 pitches, so the die height is rounded to eleven pitches (178.2 um).
+That leaves a core 175.5 um high, or 650 rows. The core width that keeps the area is 120.96 um, exactly 2,240
+sites, and the die adds an inset of 1.08 um (20 sites) on the west and east
+sides. The outline is given below.
 
 =====================  ======================================  ==========================
 Item                   Value                                   Note
 =====================  ======================================  ==========================
-Core                   106.272 x 159.300 um                    1,968 sites, 590 rows
-Core corners           (1.080, 1.350) and (107.352, 160.650)
-Die                    108.432 x 162.000 um                    instance pitch 162.0 um
-Aspect                 1.50                                    die height over width
+Core                   120.960 x 175.500 um                    2,240 sites, 650 rows
+Core corners           (1.080, 1.350) and (122.040, 176.850)
+Die                    123.120 x 178.200 um                    instance pitch 178.2 um
+Aspect                 1.45                                    die height over width
 =====================  ======================================  ==========================
 
-The die height is ten times the modem's M8 pitch of 16.2 um for each net, so
-every instance of the column meets the chip's straps at the same offsets
-(section 8.4). All coordinates in this document count from the lower left
-corner of the die.
+The core holds the cells and macros of r09 at 52.0%. All coordinates in
+this document count from the lower left corner of the die.
 
 2. Macro placement
 ==================
@@ -95,41 +103,67 @@ position from the core, the LLR pins and the macro sizes, and snaps each
 origin to the placement grid.
 
 - The pilot buffers stand in one column, centred on the LLR band
-  (section 4) and mirrored so that their pins face east towards the lanes.
-  The column runs between the two LLR fences with 2 um of clearance to each.
-  It is split into four equal slots of 36.4 um, antenna 0 at the bottom,
-  with each buffer centred in its slot, which leaves 14.8 um between
-  buffers. The channel between the west core edge and the column
-  (15.96 um) holds ingest, the energy detector and the sequencer.
+  (section 4) and mirrored so that their pins face east towards the window
+  rings. The column runs between the two LLR fences with 2 um of clearance
+  to each. It is divided into four equal parts of 40.4 um, antenna 0 at
+  the bottom, with each buffer centred in its part, which leaves about
+  18.8 um between buffers. The channel between the west core edge and the
+  column (15.96 um) holds the sequencer and most of ingest. The energy
+  detector lies in the southern half, partly in that channel and partly
+  east of the column.
 - The estimate buffers stand in two columns of two at the east edge, the
   western column mirrored, so that both face the 13.0 um channel between
   them, which holds the output stage and the stream readers. The eastern
   column is flush with the core edge to avoid a sliver of short rows. The
   lower and upper buffers of each column are centred on the core height,
-  4.32 um apart, which leaves about 35.5 um free of macros at each east
+  4.32 um apart, which leaves about 43.6 um free of macros at each east
   corner for the estimate pins.
 - The coefficient table stands midway between the pilot column and the
-  western estimate column, level with the middle of the pilot column. This
-  leaves a 9.39 um channel on each side, west for the lanes of port q = 0
-  and east for those of port q = 1. No region holds the lanes, and their
-  placement is left to the placer.
+  western estimate column, level with the middle of the pilot column, with
+  a 16.74 um channel on each side. Every slot reads the window rings of all
+  four antennas and takes its coefficient word from the table, so the table
+  is placed at the centre of the lanes. No region holds the slots, and the
+  placer spreads them around the table.
 
 The placement as built is listed below. The origin is the lower left corner
 of the placed macro.
 
-=====================================  ===========  ================  ========================
+=====================================  ===========  ================  ===============================
 Macro instance                         Orientation  Origin (um)       Pins face
-=====================================  ===========  ================  ========================
-u_pilot_ram[0].u_sram.u_macro          MY           17.044, 15.648    east, lanes of antenna 0
-u_pilot_ram[1].u_sram.u_macro          MY           17.044, 52.032    east, lanes of antenna 1
-u_pilot_ram[2].u_sram.u_macro          MY           17.044, 88.416    east, lanes of antenna 2
-u_pilot_ram[3].u_sram.u_macro          MY           17.044, 124.800   east, lanes of antenna 3
-u_coef_ram.u_macro                     R0           43.158, 60.000    west, lanes of port 0
-u_ostage.u_est_ram[0].u_sram.u_macro   MY           60.912, 36.864    east, output channel
-u_ostage.u_est_ram[1].u_sram.u_macro   R0           90.632, 36.864    west, output channel
-u_ostage.u_est_ram[2].u_sram.u_macro   MY           60.912, 83.184    east, output channel
-u_ostage.u_est_ram[3].u_sram.u_macro   R0           90.632, 83.184    west, output channel
-=====================================  ===========  ================  ========================
+=====================================  ===========  ================  ===============================
+u_pilot_ram[0].u_sram.u_macro          MY           17.044, 17.664    east, window ring of antenna 0
+u_pilot_ram[1].u_sram.u_macro          MY           17.044, 58.080    east, window ring of antenna 1
+u_pilot_ram[2].u_sram.u_macro          MY           17.044, 98.544    east, window ring of antenna 2
+u_pilot_ram[3].u_sram.u_macro          MY           17.044, 139.008   east, window ring of antenna 3
+u_coef_ram.u_macro                     R0           50.502, 68.112    west, window rings and slots
+u_ostage.u_est_ram[0].u_sram.u_macro   MY           75.600, 44.976    east, output channel
+u_ostage.u_est_ram[1].u_sram.u_macro   R0           105.320, 44.976   west, output channel
+u_ostage.u_est_ram[2].u_sram.u_macro   MY           75.600, 91.296    east, output channel
+u_ostage.u_est_ram[3].u_sram.u_macro   R0           105.320, 91.296   west, output channel
+=====================================  ===========  ================  ===============================
+
+The centroids of the solver's cells in the final layout (run r10), found
+by instance name and rounded to whole um, are listed below.
+
+=====================================  ==========================
+Cells                                  Centroid (um)
+=====================================  ==========================
+u_solver.g_slot[0]                     52, 146
+u_solver.g_slot[1]                     68, 67
+u_solver.g_slot[2]                     82, 167
+u_solver.g_slot[3]                     66, 122
+u_solver.g_slot[4]                     48, 163
+u_solver.g_window[0] to [3]            x = 31 to 47, y = 104
+=====================================  ==========================
+
+The window rings lie between the pilot column and the table. Slot 1 sits
+east of the lower end of the table and slot 3 north-east of it, while
+slots 0, 2 and 4 share the northern part of the core above the table and
+the estimate columns. In global routing 4 gcell edges exceeded their
+derated capacity by one track each, every one of them with free tracks
+left, and the tightest spot lies at (37.6, 83.2) um, next to the window
+rings (section 5). Timing was met, and no overflow was left that detailed
+routing could not fill, so the floorplan was kept.
 
 3. Pins
 =======
@@ -139,18 +173,18 @@ vertical layer M5 on the north and south edges. Both layers have a track
 pitch of 0.048 um. Each group of ports on the west and east edges is spread
 evenly over the M4 tracks of its part of the edge, north to south in port
 order, and the pin script stops with an error if a group would need more
-than every second track. The groups as built are listed below.
+than every second track. The groups as built (run r10) are listed below.
 
 =================================  =====  =====  ====  ========================  ==============
 Ports                              Edge   Layer  Pins  Span (um)                 Pitch (um)
 =================================  =====  =====  ====  ========================  ==============
-pclk, presetn, apb_*               west   M4     83    y = 91.116 to 156.732     0.768 to 0.816
-clk, rst_n                         west   M4     2     y = 81.132 and 80.844     0.288
-pil_*                              west   M4     115   y = 35.820 to 77.580      0.336 to 0.384
-scan_en, scan_mode, scan_in,       west   M4     26    y = 5.292 to 28.716       0.912 to 0.960
+pclk, presetn, apb_*               west   M4     83    y = 100.236 to 172.380    0.864 to 0.912
+clk, rst_n                         west   M4     2     y = 89.244 and 88.956     0.288
+pil_*                              west   M4     115   y = 39.420 to 85.308      0.384 to 0.432
+scan_en, scan_mode, scan_in,       west   M4     26    y = 5.868 to 31.548       1.008 to 1.056
 scan_out
-est_srv_*                          east   M4     141   y = 126.300 to 159.900    0.240
-est_int_*                          east   M4     141   y = 2.124 to 35.724       0.240
+est_srv_*                          east   M4     141   y = 134.412 to 176.028    0.288 to 0.336
+est_int_*                          east   M4     141   y = 2.172 to 43.788       0.288 to 0.336
 llr_in_*                           north  M5     265   x = 6.396 to 44.412       0.144
 llr_out_*                          south  M5     265   x = 6.396 to 44.412       0.144
 =================================  =====  =====  ====  ========================  ==============
@@ -171,8 +205,8 @@ and span 38.016 um. The pin of index k (data bits 0 to 255, then tag bits 0
 to 7, then valid) sits at x = 6.396 + 0.144 k um, on the same M5 track on
 both edges. The group is centred on the pilot-buffer column (x = 25.404 um).
 The pin script stops with an error if any south pin differs from its north
-partner in offset or layer, and in the layout as built all 265 pairs
-match, so the pins of abutted instances touch.
+partner in offset or layer. In the layout as built all 265 pairs match
+(run r10), so the pins of abutted instances touch.
 
 4. LLR band
 ===========
@@ -188,13 +222,13 @@ The stage-1 flops are fenced in a strip along the north edge and the stage-2
 flops in a strip along the south edge. Each fence is as wide as the band and
 deep enough in whole rows to hold its flops and the clock gate of its data
 flops at half density. As built, each fence is 18 rows (4.86 um), from
-y = 155.79 um to 160.65 um and from 1.35 um to 6.21 um. The hold buffers
+y = 171.99 um to 176.85 um and from 1.35 um to 6.21 um. The hold buffers
 that the repair adds on the LLR input paths join the stage-1 fence, so both
 boundary paths stay inside the fence rows. The long wire is the internal
-path from stage 1 to stage 2, about 155 um.
+path from stage 1 to stage 2, about 171 um.
 
-The tightest spot of the global route, at 89% of the available tracks, lies
-in this band.
+The tightest spot of the global route (section 5) lies at the east side of
+this band, where it meets the window rings.
 
 5. Routing layers
 =================
@@ -218,44 +252,49 @@ M9     vertical    0.080       chip supply straps only
 
 The routing results are listed below.
 
-===============================  ======
-Result                           Value
-===============================  ======
-Global route overflow            0
-Router DRC violations            0
-Sign-off DRC violations          0
-Tightest global-route spot       89%
-===============================  ======
+===============================  ==========================================  ===
+Result                           Value                                       Run
+===============================  ==========================================  ===
+Global route overflow            4 tracks on 4 gcell edges, each with free   r10
+                                 tracks left
+Tightest global-route spot       104% of what detailed routing can fill,     r10
+                                 at (37.6, 83.2) um
+Router DRC violations            0                                           r10
+Sign-off DRC violations          0                                           r11
+===============================  ==========================================  ===
+
+The overflow is counted against the derated track capacity of the global
+route, and the detailed route ended with no violations.
 
 6. Clocks
 =========
 
-clk enters at the middle of the west edge (y = 81.132 um), next to rst_n.
-One tree drives the flip-flops, the 84 clock gates and the clock pins of
-the nine memories. It is built with a skew bound of 40 ps, which keeps the
-tree and its routing within the 50 ps skew target. The memory clock pins
-stay on the tree, and the bound balances them against the registers. The
-tree has 401 clock buffers, from BUFx2 to BUFx24, each sized by its load.
-For placement and the tree, clock wires are estimated at the resistance
-of M5.
+clk enters at the middle of the west edge (y = 89.244 um), next to rst_n.
+One tree drives the 10,575 flip-flops of clk, its 121 clock gates and the
+clock pins of the nine memories. It is built with a skew bound of 40 ps,
+which keeps the tree and its routing within the 50 ps skew target. The
+memory clock pins stay on the tree, and the bound balances them against
+the registers. The tree has 719 clock buffers (run r10), from BUFx2 to
+BUFx24, each sized by its load. For placement and the tree, clock wires
+are estimated at the resistance of M5.
 
 The targets and the results are listed below. The clock check times the
 routed DEF at SS, and the sign-off figures come from the sign-off timing
-of the same layout.
+of the same layout. Both are from run r11.
 
 ===========================================  ======  ======  =========  ========
 Figure (clk)                                 Target  Limit   Check      Sign-off
 ===========================================  ======  ======  =========  ========
-Insertion delay from the clk pin             300 ps  350 ps  204.2 ps   192 ps
-Skew over all registers                      50 ps   80 ps   25.9 ps    12 ps
-Port registers from the mean arrival         30 ps                      5.6 ps
-Clock slew at register pins (limit at TT)            60 ps              30 ps
+Insertion delay from the clk pin             300 ps  350 ps  245.3 ps   224 ps
+Skew over all registers                      50 ps   80 ps   36.7 ps    27 ps
+Port registers from the mean arrival         30 ps                      10.2 ps
+Clock slew at register pins (limit at TT)            60 ps              29 ps
 ===========================================  ======  ======  =========  ========
 
 The clock check gives the largest insertion delay, and the sign-off figure
-is the mean latency. The memory clock pins are reached at 178 ps to 187 ps.
-Their load comes from the typical memory model, so those arrivals are
-estimates.
+is the mean latency. The memory clock pins are reached at 208.5 ps to
+220.3 ps. Their load comes from the typical memory model, so those
+arrivals are estimates.
 
 pclk enters on the west edge with the APB pins and drives only the bridge
 and its synchronisers. It has no timing relation to clk, and its tree is
@@ -266,15 +305,18 @@ and scan_en is buffered as a tree from its pin in the lower west edge.
 =========
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and
-the memories derated by 10%. The sign-off results are listed below.
+the memories derated by 10%. The results of the sign-off run r11 are
+listed below.
 
 =====================  ========  ===============================================
 Check                  Slack     Tightest paths
 =====================  ========  ===============================================
-Setup, SS              +17.6 ps  multiply stage of the solver lanes, power sum
-                                 of the energy detector
-Hold, FF               +8.3 ps
-Hold, SS               +21.6 ps
+Setup, SS              +19.8 ps  slot coefficient register to the first
+                                 multiply stage of its lanes, power sum of the
+                                 energy detector
+Hold, FF               +8.8 ps   scan path between two holding registers of
+                                 the served-stream reader
+Hold, SS               +15.8 ps  scan path into a window ring entry
 =====================  ========  ===============================================
 
 The memories have only a typical view, which stands in at SS and FF. Every
@@ -291,7 +333,7 @@ is the period less the setup uncertainty (25 ps), the on-chip variation of
 two clock branches that split at the root (5% of 300 ps on each, 30 ps) and
 the skew target (50 ps). The data path carries its own 5% late derate, and
 the memories carry 10%, which takes the 218 ps read of the statement of
-work to 240 ps. The lane operands come from the read registers at the
+work to 240 ps. Each memory output goes straight to a read register at the
 memory pins, with no logic between the memory and the register, so the
 memory read is the whole of its stage. As built, the insertion delay and
 the skew of the tree are below the figures of this budget (section 6).
@@ -321,9 +363,9 @@ the setup of its register. An output path holds the clock-to-output of its
 register and a BUFx4 into the load of the specification (4 fF on the LLR
 bus, 10 fF elsewhere). The two LLR budgets add up to 814 ps against a
 period of 813.8 ps, so each block has 406.8 ps inside, and the flat pair
-keeps the second 25 ps of uncertainty as margin. The port registers are
-clocked within 5.6 ps of the mean arrival, and every port path meets its
-budget at sign-off.
+keeps the second 25 ps of uncertainty as margin. In run r11 the port
+registers are clocked within 10.2 ps of the mean arrival, and every port
+path meets its budget.
 
 7.3 Abutted pair
 ----------------
@@ -332,8 +374,8 @@ In itria_pair, stage 2 of u_north drives stage 1 of u_south over about
 2 um. Each block meets its own LLR budgets, so the pair path has at least
 25 ps of setup margin beyond the two port margins. The clock trees of the
 two instances share nothing below the chip's tree, so flat timing adds the
-on-chip variation of both, about 19 ps at the 192 ps mean latency. The pair
-is timed flat for setup at SS and hold at FF.
+on-chip variation of both, about 22 ps at the 224 ps mean latency of r11.
+The pair is timed flat for setup at SS and hold at FF.
 
 7.4 Hold
 --------
@@ -346,9 +388,9 @@ against a neighbour that adds no delay. The memories need 50 ps of hold on
 every input at every corner, on about 630 inputs (73 for each pilot buffer,
 74 for each estimate buffer and 42 for the coefficient table).
 
-About 4,300 hold buffers were inserted, 3,479 after the clock tree and 842
-at global routing. The hold slack at sign-off is +8.3 ps at FF, 1.7 ps
-under the repair target.
+About 5,800 hold buffers were inserted in run r10, 4,764 after the clock
+tree and 1,010 at global routing. The hold slack in run r11 is +8.8 ps at
+FF, 1.2 ps under the repair target.
 
 8. Power grid and IR drop
 =========================
@@ -356,19 +398,23 @@ under the repair target.
 8.1 Power
 ---------
 
-The sign-off power run on the workload of the testbench gives 67.6 mW at
-the typical corner and 0.7 V. That is 96.6 mA on each rail, or 3.85 W/mm2
-over the die. The split between memories and logic is not yet measured.
-The static IR analysis takes the memories at the figures of the statement
-of work (3 mW for each 256x64 or 256x32 macro and 2 mW for each 128x64
-macro, 23 mW in all).
+The sign-off power run on the workload of the testbench gives 71.6 mW at
+the typical corner and 0.7 V (run r11). That is 102.3 mA on each rail, or
+3.26 W/mm2 over the die. The report puts 17.6 mW in the logic and 54.0 mW
+in the nine memories. The memory figure is the 31.0 mW of their typical
+Liberty view plus the 23 mW that the sign-off configuration states for
+them at the figures of the statement of work (3 mW for each 256x64 or
+256x32 macro and 2 mW for each 128x64 macro). Both parts are estimates
+and may overlap, so the memory figure and the total are likely high. The
+static IR analysis takes the memories at the same 23 mW.
 
 8.2 Grid
 --------
 
 The block grid is listed below. The M7 straps run over the full core
-height and are the block's supply pins, ten for each net. The M5 straps run
-over the memories as well and join their M4 supply pins.
+height and are the block's supply pins, eleven for VDD and twelve for VSS
+(run r10). The M5 straps run over the memories as well and join their M4
+supply pins.
 
 =====  =================  ==========  =============  ==========================
 Layer  Shape              Width (um)  Pitch per net  Joined to
@@ -380,18 +426,18 @@ M7     vertical straps    0.544       10.8 um        modem M8 at the feed points
 =====  =================  ==========  =============  ==========================
 
 The M5 pitch is half the M6 pitch because the rails between the M5 straps
-took most of the drop (section 8.3). The V6 cuts are set at a pitch of
-0.34 um by 0.08 um, because at the default pitch they stand 34 nm apart
+took most of the drop at the full M6 pitch. The V6 cuts are set at a pitch
+of 0.34 um by 0.08 um, because at the default pitch they stand 34 nm apart
 where the rules want 45 nm.
 
-The M7 strap centres are listed below (n = 0 to 9).
+The M7 strap centres are listed below.
 
-=====  =======================
-Net    x (um)
-=====  =======================
-VDD    4.168 + 10.8 n
-VSS    3.080 + 10.8 n
-=====  =======================
+=====  =======================  ==========
+Net    x (um)                   n
+=====  =======================  ==========
+VDD    4.168 + 10.8 n           0 to 10
+VSS    3.080 + 10.8 n           0 to 11
+=====  =======================  ==========
 
 8.3 IR budget
 -------------
@@ -399,31 +445,25 @@ VSS    3.080 + 10.8 n
 The static drop may reach 3% (21 mV) of the 0.7 V supply on each rail. The
 drops of the block grid and the modem grid add, so the block grid is
 designed for 2% (14 mV), and 1% (7 mV) is left to the modem grid, from the
-bumps to the feed points on M7. The analyses are listed below.
+bumps to the feed points on M7.
 
-===========================  ===============  ===================  ======================================
-Analysis                     Power            Sources              Static drop
-===========================  ===============  ===================  ======================================
-Flow, M5 at 5.4 um           about 100 mW     M7 straps            2.3%
-Flow, M5 at 2.7 um           about 100 mW     M7 straps            1.20%
-Sign-off                     67.6 mW          all M7 pins          0.65%
-Sign-off                     67.6 mW          M8 feed points       0.90% (6.3 mV), run r07
-===========================  ===============  ===================  ======================================
-
-The flow's analyses take an assumed activity, and the sign-off ones the
-activity of the workload.
+The static drop of this layout with its sources at the 253 feed points of
+section 8.4 is not yet measured. The IR analysis of run r11 did not use
+these feed points, so its figures are not given.
 
 8.4 Feeds
 ---------
 
 The modem's M8 straps run east to west across the block at 16.2 um for each
 net, with VDD at y = 4.05 + 16.2 n um and VSS at y = 12.15 + 16.2 n um
-(n = 0 to 9). The instance pitch of 162.0 um holds ten of them for
+(n = 0 to 10). The instance pitch of 178.2 um holds eleven of them for
 each net, so every instance of the column sees them at the same offsets.
 Each crossing of an M8 strap with an M7 strap of the same net is a feed
-point, which gives 100 feeds for each net. The feed points are written from
-the routed layout into the sign-off configuration of the block, and the
-static IR analysis places its sources there.
+point, which gives 121 feeds for VDD and 132 for VSS, 253 in all. The feed
+points are written from the routed layout (run r10) into the sign-off
+configuration of the block, and the static IR analysis places its sources
+there.
 
-At 67.6 mW and 0.7 V each net carries 96.6 mA, or 0.97 mA per feed on
-average. The current of the most heavily loaded feed is not yet measured.
+At 71.6 mW and 0.7 V each net carries 102.3 mA, or on average 0.85 mA per
+VDD feed and 0.77 mA per VSS feed. The current of the most heavily loaded
+feed is not yet measured.
