@@ -9,9 +9,10 @@ LDPC decoder passes through each of them in two register stages. Pilots
 and APB enter on the west edge, estimates leave on the east edge, and the
 LLR bus enters on the north edge and leaves on the south edge.
 
-The figures below are those of the finished layout and its sign-off,
-unless they are marked as estimates or as not yet measured. The outline is
-derived in the floorplan and clocking description, section 1.3.
+The figures below are those of the ten-lane layout (run r10) and of the
+sign-off run on it (r11), unless they are marked as estimates or as not
+yet measured. The outline is derived in the floorplan and clocking
+description, section 1.3.
 
 1. Block
 ========
@@ -21,15 +22,16 @@ The main physical figures of the macro are listed below.
 =========================  =====================================  ==============================
 Item                       Value                                  Status
 =========================  =====================================  ==============================
-Die                        108.432 x 162.000 um                   as built
-Instance pitch in column   162.0 um                               as built
+Die                        123.120 x 178.200 um                   as built, r10
+Instance pitch in column   178.2 um                               as built, r10
 Orientation in column      R0 for every instance                  fixed
 Signal layers              M1 to M7                               fixed
-Supply pins                VDD and VSS, ten M7 straps each        as built
-Pins                       west 226, east 282, north and south    as built
+Supply pins                VDD on eleven and VSS on twelve M7     as built, r10
+                           straps
+Pins                       west 226, east 282, north and south    as built, r10
                            265 each
 Supply                     0.7 V typical
-Power on the workload      67.6 mW at the typical corner          sign-off
+Power on the workload      71.6 mW at the typical corner          sign-off run r11, estimate
 =========================  =====================================  ==============================
 
 2. Abutment
@@ -58,7 +60,7 @@ demapper above the top instance and the decoder below the bottom one must
 bring their LLR pins to the same x and layer, or route to them. In the
 layout as built every south pin matches its north partner in offset and
 layer, and two instances placed by abutment touch on all 265 pins (run
-r06).
+r11).
 
 3. Clocks, resets and scan
 ==========================
@@ -69,7 +71,7 @@ The requirements on the clock, reset and test pins are listed below.
 Pin                 Requirement
 ==================  ====================================================================
 clk                 1228.8 MHz (813.8 ps), entering at the middle of the west edge
-                    (y = 81.132 um)
+                    (y = 89.244 um)
 pclk                100 MHz, with no phase relation to clk, on the upper west edge
 rst_n               asynchronous at the pin, low for at least 8 clk cycles with clk
                     running. pclk must run as well, because the APB side takes its own
@@ -83,12 +85,12 @@ scan_in, scan_out   12 chains, 0 to 10 clocked by clk and 11 by pclk, on the low
 
 The chip's clock tree reaches the clk pin of every instance. The block's
 insertion delay, from the clk pin to its registers, is contained in the
-Liberty views. At sign-off its mean is 192 ps at SS, against a limit of
+Liberty views. In run r11 its mean is 224 ps at SS, against a limit of
 350 ps. The chip tree must clock each instance pin that much earlier than
 its own registers, so that the mean arrival at the port registers of
 ITRIA-CE matches that of the demapper, the decoder and the other
-neighbours. The port registers of the block lie within 5.6 ps of that mean
-(target 30 ps).
+neighbours. The port registers of the block lie within 10.2 ps of that
+mean (target 30 ps).
 
 The core reset acts on clk as stated in the specification, section 4.1.
 pil_ready and the estimate valids go low on the first clk edge at which the
@@ -101,41 +103,41 @@ bus.
 In scan shift both clocks run at 100 MHz, scan_mode holds both
 synchronised resets inactive and opens every clock gate, and the memories
 are held disabled. There are twelve chains: 0 to 10 hold the clk flops,
-657 or 658 each, and chain 11 the 87 pclk flops. Every scan flop has only
+961 or 962 each, and chain 11 the 87 pclk flops. Every scan flop has only
 an inverting output, so a chain of odd length inverts.
 
 4. Power
 ========
 
-The block's supply pins are the M7 straps, 0.544 um wide, ten for each net
-at a pitch of 10.8 um, over the full core height. Their centres are at
-x = 4.168 + 10.8 n um for VDD and x = 3.080 + 10.8 n um for VSS
-(n = 0 to 9). The modem's M8 straps must cross them from east to west at
-16.2 um for each net, and every crossing of two straps of the same net is a
-feed point of the block. The feeds and the shares of the IR budget are
-given below.
+The block's supply pins are the M7 straps, 0.544 um wide at a pitch of
+10.8 um for each net, over the full core height. There are eleven for VDD,
+centred at x = 4.168 + 10.8 n um (n = 0 to 10), and twelve for VSS, centred
+at x = 3.080 + 10.8 n um (n = 0 to 11). The modem's M8 straps must cross
+them from east to west at 16.2 um for each net, and every crossing of two
+straps of the same net is a feed point of the block. The feeds and the
+shares of the IR budget are given below.
 
 ===============================  ======================================  ===================================
 Item                             Value                                   Status
 ===============================  ======================================  ===================================
 M8 pitch for each net            16.2 um                                 required
-VDD strap positions              y = 4.05 + 16.2 n um, n = 0 to 9        from the south edge
-VSS strap positions              y = 12.15 + 16.2 n um, n = 0 to 9       from the south edge
-Feeds for each net               100                                     as built
-Current for each net             96.6 mA at 67.6 mW and 0.7 V            sign-off power, workload
-Current per feed                 0.97 mA mean                            largest feed not yet measured
+VDD strap positions              y = 4.05 + 16.2 n um, n = 0 to 10       from the south edge
+VSS strap positions              y = 12.15 + 16.2 n um, n = 0 to 10      from the south edge
+Feeds                            121 for VDD, 132 for VSS                as built, r10
+Current for each net             102.3 mA at 71.6 mW and 0.7 V           sign-off power, workload, r11
+Current per feed                 0.85 mA (VDD) and 0.77 mA (VSS) mean    largest feed not yet measured
 Static drop, whole path          3% (21 mV) on each rail                 specification limit
-Block grid share                 2% (14 mV)                              0.90% (6.3 mV) measured, run r07
+Block grid share                 2% (14 mV)                              not yet measured at these feeds
 Modem grid share                 1% (7 mV), bumps to the M7 feeds        for the chip
 ===============================  ======================================  ===================================
 
-The instance pitch of 162.0 um is ten M8 pitches, so every instance
-of a column sees the same feeds when the column starts on the chip's strap
-grid. Fed over all its M7 pins instead of the feed points, the block grid
-drops 0.65% at sign-off. A column of four draws about 386 mA on each rail,
-at a density of about 3.85 W/mm2, and the modem grid must bring that
-current to the feeds within its 1% share. The grid and its IR analyses are
-described in the floorplan and clocking description, section 8.
+The instance pitch of 178.2 um is eleven M8 pitches, so every instance of
+a column sees the same feeds when the column starts on the chip's strap
+grid. A column of four draws about 409 mA on each rail, at a density of
+about 3.26 W/mm2, and the modem grid must bring that current to the feeds
+within its 1% share. The power figure holds the memories at an estimate
+that is likely high. The grid and its IR analyses are described in the
+floorplan and clocking description, section 8.
 
 5. LLR bus
 ==========
@@ -185,14 +187,14 @@ is an estimate.
 =========  ======================================================================  ================
 View       Content                                                                 Status
 =========  ======================================================================  ================
-GDS        the finished layout, with cells and memories merged                     built
-LEF        abstract with pins on M4 and M5, supply pins on M7, obstruction of      built
+GDS        the finished layout, with cells and memories merged                     built from r10
+LEF        abstract with pins on M4 and M5, supply pins on M7, obstruction of      built from r10
            M1 to M7
-Liberty    one view at each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF    built
+Liberty    one view at each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF    built from r10
            (0.77 V, 0 C)
-Netlist    routed Verilog netlist with scan chains and clock tree                  built
-SPEF       parasitics extracted from the routed layout                             built
-SDC        constraints of the functional and shift modes, with the port budgets    built
+Netlist    routed Verilog netlist with scan chains and clock tree                  built from r10
+SPEF       parasitics extracted from the routed layout                             built from r10
+SDC        constraints of the functional and shift modes, with the port budgets    built from r10
 =========  ======================================================================  ================
 
 Each Liberty view is written in a session with its corner alone, from
@@ -216,19 +218,25 @@ also checks setup at SS and hold at FF on the link itself. The clock port
 of the pair feeds both instances with no wire and no driving cell, which is
 the condition the views were written under.
 
-The results of run r06 are listed below (1,795 setup and 1,791 hold
+The results of run r11 are listed below (1,795 setup and 1,791 hold
 boundary pins at each corner).
 
 ======  ======  ===========================  ==========================
 Corner  Check   Worst view minus flat (ps)   Worst LLR link slack (ps)
 ======  ======  ===========================  ==========================
-SS      setup   -6.46                        498.5
-SS      hold    +4.17                        131.1
-TT      setup   -4.54                        584.9
-TT      hold    +3.85                        86.2
-FF      setup   -3.54                        631.1
-FF      hold    +3.61                        61.5
+SS      setup   -6.67                        499.5
+SS      hold    -9.90                        126.2
+TT      setup   -6.23                        580.8
+TT      hold    +7.22                        88.1
+FF      setup   -5.34                        624.3
+FF      hold    +6.04                        66.4
 ======  ======  ===========================  ==========================
+
+The largest difference, for hold at SS on apb_penable of u_north, is within
+the 10 ps allowed by only 0.1 ps. The other worst differences are on
+scan_in[6] of u_north. On each instance apb_paddr[1:0], apb_prdata[31],
+apb_pwdata[31], scan_en and scan_mode are untimed in both timings, so they
+are not compared.
 
 The clock-to-output arcs of the views are measured on the derated block,
 since the router's own model leaves the derate out of them. Output slews
