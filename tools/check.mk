@@ -54,7 +54,8 @@ EQUIVALENCE_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'
 # symbolic link, so it runs in the real folder with its inputs one level down.
 # The port in $(5) is left out of the reference and turned into a wire in a
 # copy of the netlist.
-# $(1) work folder, $(2) top module, $(3) RTL files, $(4) netlist, $(5) port
+# $(1) work folder, $(2) top module, $(3) RTL files, $(4) netlist, $(5) port,
+# $(6) inner stages of synthesis
 define prove_equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/inputs
@@ -65,6 +66,8 @@ define prove_equivalence
 	    or die "no module $(2)\n"; \
 	    s{^(\s*)output(\s+\[\d+:\d+\])?\s+$(5);}{$$1wire$$2 $(5);}m or die "no output $(5)\n"' \
 	    $(4) > $(1)/inputs/netlist.v
+	test -d $(6)
+	cp -r $(6) $(1)/inputs/stages
 	sed -e "s|@TOP@|$(2)|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY_FILES@|$(EQUIVALENCE_LIB_LIST)|" tools/equivalence.yaml > $(1)/job.yaml
 	cd "$$(cd $(1) && pwd -P)" && { $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h 'Verdict' run.log || tail -20 run.log; exit $$status; }

@@ -69,7 +69,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # ============================================================================
 
-synthesize -effort high
+# The inner stages guide the equivalence checker through the arithmetic.
+synthesize -effort high -stages $out_dir/stages
 
 report_results                 > $out_dir/results.txt
 report_cell_usage              > $out_dir/cells.txt
