@@ -61,7 +61,7 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.odb
 	mv $<.v $@
 
 check-equivalence: $(PLACED_NETLIST)
-	$(call prove_equivalence,$(CHECKS)/equivalence,$(DESIGN),$(RTL_FILES),$(PLACED_NETLIST),scan_out)
+	$(call prove_equivalence,$(CHECKS)/equivalence,$(DESIGN),$(RTL_FILES),$(PLACED_NETLIST),scan_out,$(BUILD)/synth/stages)
 
 # ============================================================================
 # Constraints and taps before routing
