@@ -78,12 +78,28 @@ name    = "pilot_ram_unmirrored"
 build   = '''sed -i -E 's/^( +- u_pilot_ram\S+ fakeram7_128x64 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/\1 N ;/' build/itria_ce/place.def && grep -q 'fakeram7_128x64 + FIXED ( [0-9]* [0-9]* ) N ;' build/itria_ce/place.def'''
 command = "make check-floorplan THREADS=4"
 says    = "expected mirrored (MY) with pins east"
+needs   = [
+    "build/itria_ce/synth/itria_ce.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
+    "build/itria_ce/place.def",
+    "build/itria_ce/place.v",
+]
 
 [[fault]]
 name    = "scan_input_tied"
 build   = "python3 tests/faults/tie_scan_input.py build/itria_ce/place.v build/itria_ce/flow/results/asap7/itria_ce/base/scan_chains.txt 3 1"
 command = "make check-scan THREADS=4"
 says    = "11 of 12 chains passed"
+needs   = [
+    "build/itria_ce/synth/itria_ce.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
+    "build/itria_ce/place.def",
+    "build/itria_ce/place.v",
+]
 
 [[fault]]
 patch   = "tests/faults/pslverr_without_reset.patch"
@@ -95,21 +111,109 @@ name    = "clock_sink_off_tree"
 build   = "python3 tests/faults/clock_pin_to_root.py build/itria_ce/final/itria_ce.def clk"
 command = "make check-clock THREADS=4"
 says    = "is over the limit of 80.0 ps"
+needs   = [
+    "build/itria_ce/synth/itria_ce.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
+    "build/itria_ce/place.def",
+    "build/itria_ce/place.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/4_cts.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/5_route.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/final/itria_ce.def",
+    "build/itria_ce/final/itria_ce.gds",
+    "build/itria_ce/final/itria_ce.spef",
+    "build/itria_ce/final/itria_ce.v",
+    "build/itria_ce/final.png",
+]
 
 [[fault]]
 name    = "slvt_everywhere"
 build   = '''sed -i -E 's/^( +- \S+ \w+_ASAP7_75t)_L /\1_SL /' build/itria_ce/final/itria_ce.def && ! grep -q '_ASAP7_75t_L + ' build/itria_ce/final/itria_ce.def'''
 command = "make check-clock THREADS=4"
 says    = "is over the limit of 32.0%"
+needs   = [
+    "build/itria_ce/synth/itria_ce.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
+    "build/itria_ce/place.def",
+    "build/itria_ce/place.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/4_cts.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/5_route.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/final/itria_ce.def",
+    "build/itria_ce/final/itria_ce.gds",
+    "build/itria_ce/final/itria_ce.spef",
+    "build/itria_ce/final/itria_ce.v",
+    "build/itria_ce/final.png",
+]
 
 [[fault]]
 name    = "llr_pin_offset"
 build   = '''perl -0pi -e 's/(PIN llr_out_data\[0\]\n.*?RECT\s+)([\d.]+)(\s+\S+\s+)([\d.]+)/$1 . ($2 + 0.144) . $3 . ($4 + 0.144)/se or die "no llr_out_data[0]\n"' build/itria_ce/views/itria_ce.lef'''
 command = "make check-abutment THREADS=4"
 says    = "llr_out_data[0] spans x"
+needs   = [
+    "build/itria_ce/synth/itria_ce.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
+    "build/itria_ce/place.def",
+    "build/itria_ce/place.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/4_cts.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/5_route.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/final/itria_ce.def",
+    "build/itria_ce/final/itria_ce.gds",
+    "build/itria_ce/final/itria_ce.spef",
+    "build/itria_ce/final/itria_ce.v",
+    "build/itria_ce/final.png",
+    "build/itria_ce/views/itria_ce_ss.lib",
+    "build/itria_ce/views/itria_ce_tt.lib",
+    "build/itria_ce/views/itria_ce_ff.lib",
+    "build/itria_ce/pair/itria_pair.spef",
+]
 
 [[fault]]
 name    = "late_view_setup"
 build   = "python3 tests/faults/late_setup_arc.py build/itria_ce/views/itria_ce_ss.lib 'llr_in_data[0]' 30"
 command = "make check-pair THREADS=4"
 says    = "llr_in_data[0] setup slack"
+needs   = [
+    "build/itria_ce/synth/itria_ce.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
+    "build/itria_ce/place.def",
+    "build/itria_ce/place.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/4_cts.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/5_route.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/final/itria_ce.def",
+    "build/itria_ce/final/itria_ce.gds",
+    "build/itria_ce/final/itria_ce.spef",
+    "build/itria_ce/final/itria_ce.v",
+    "build/itria_ce/final.png",
+    "build/itria_ce/views/itria_ce_ss.lib",
+    "build/itria_ce/views/itria_ce_tt.lib",
+    "build/itria_ce/views/itria_ce_ff.lib",
+    "build/itria_ce/pair/itria_pair.spef",
+]
