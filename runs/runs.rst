@@ -18,7 +18,15 @@ r05   5d1a59a     CI trial      +13.4   0      ..      ..        ..     4,241   
 r06   6df7c2d     views, pair   ..      ..     ..      ..        ..     ..        r06_views_and_pair.rst
 r07   a0ffbea     sign-off      +17.6   0      +8.3    0         0      5,422     r07_signoff_feeds.rst
 r08   7ff8b7b     sign-off      +17.6   0      +8.3    0         0      5,422     r08_clean_signoff.rst
+r09   48f02ca     synthesis     +6      ..     ..      ..        ..     6,434     r09_ten_lane_synthesis.rst
+r10   89bdb09     placement     -35.2   -66.8  ..      ..        ..     7,710     r10_ten_lane_layout.rst
+r10   89bdb09     route         +8.7    0      +10.0   4         0      8,251     r10_ten_lane_layout.rst
+r11   89bdb09     sign-off      +19.8   0      +8.8    4         0      8,251     r11_ten_lane_signoff.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
-macros add 4,604.7 um2 in every run.
+macros add 4,604.7 um2 in every run. Runs r01 to r08 are of the eight-lane
+design, and r09 on of the ten-lane design. The synthesis slack of r01 and
+r09 is the layout estimate of synthesis, and the overflow of r10 and r11
+counts tracks over the adjusted capacity of global route on gcell edges
+that still had free tracks.

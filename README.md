@@ -3,49 +3,60 @@
 ITRIA-CE detects the DMRS ports in use and estimates the channel of every
 active port for one NR downlink component carrier of up to 273 PRBs at
 30 kHz spacing, on four receive antennas. It is an arrayable ASAP7 hard
-macro clocked at 1228.8 MHz, with nine SRAM macros, eight complex-by-real
-MAC lanes and a 265-bit LLR bus that passes north to south through it in
-two register stages. The modem places four instances in a column.
+macro clocked at 1228.8 MHz, with nine SRAM macros, ten complex-by-real
+MAC lanes in five slots and a 265-bit LLR bus that passes north to south
+through it in two register stages. The modem places four instances in a
+column.
 
 <img src="doc/layout.png" alt="Routed layout of itria_ce" width="300">
 
-The routed block (108.432 x 162.0 um): pilot buffers and the LLR band on
-the west, the coefficient table in the middle, the estimate buffers on the
-east.
+The routed block (123.12 x 178.2 um): pilot buffers and the LLR band on
+the west, the coefficient table in the middle with the five lane slots
+around it, the estimate buffers on the east.
 
 ## Status
 
-The block is signed off: `make signoff` from a clean checkout of commit
-7ff8b7b gave SIGNOFF PASS and every own check passed (run r08 in
-`runs/`). The figures in the table come from that layout, which is byte
-for byte the one of runs r03 to r08. Figures through the memories rest on
-the typical-only SRAM models and are estimates.
+The RTL is frozen at commit eeb1e3e (ten lanes). The layout is routed, has
+GDS and hand-off views, and passes every sign-off check but one: the
+mutant draw over all modules catches 25 of 30 against a bar of 26, so the
+block is **not signed off**. The five survivors change no port behaviour
+(listed in `tb/pending`). The figures below come from the layout of commit
+7339a18 and runs r10 to r12 in `runs/`; the flow rebuilds that layout byte
+for byte. Figures through the memories rest on the typical-only SRAM models
+and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +17.6 ps | r04 |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.3 ps (FF), +21.6 ps (SS) | r04 |
-| Shift mode at 100 MHz, setup and hold | slack >= 0 | +276.9 ps setup, +8.3 ps hold | r04 |
-| Clock insertion at SS | <= 350 ps (target 300) | 204 ps (own check), 192 ps mean (sign-off) | r03, r04 |
-| Clock skew at SS | <= 80 ps (target 50) | 26 ps (own check), 12 ps (sign-off) | r03, r04 |
-| Full-band symbol | <= 20,000 cycles | 19,656 cycles (16.0 us) | bench workload |
-| SLVT share | <= 32% of cells | 8.4% | r03 |
-| Static IR drop per rail | <= 3% (block design target 2%) | 0.90% fed at the 100 M8 crossings per net | r07, r08 |
-| Outline, aspect about 1.5 at 52% | | 108.432 x 162.0 um, 52.4% at floorplan, 59.8% final | r01, r04 |
-| Pin edges and layers, routing on M1 to M7 | | pass (floorplan check, sign-off routing) | r04 |
-| Router and deck DRC, LVS | 0 | 0, pass | r04 |
-| LLR pins abut, south matches north | every pin | 265 of 265 | r06 |
-| Pair boundary timing, views against routed netlists | within 10 ps | 6.5 ps worst (SS, TT, FF) | r06 |
-| Coverage, lines and branches | >= 90% | 99.6%, 99.2% | bench |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | bench |
-| Cells | planned 48,000 placed | 26,657 synthesised, 33,710 placed (size corrected, r01) | r08 |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +19.8 ps | r11 |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.8 ps (FF), +15.8 ps (SS) | r11 |
+| Clock insertion at SS | <= 350 ps (target 300) | 245 ps (own check), 224 ps mean (sign-off) | r11 |
+| Clock skew at SS | <= 80 ps (target 50) | 37 ps (own check), 27 ps (sign-off) | r11 |
+| Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | bench workload |
+| SLVT share | <= 32% of cells | 9.3% | r11 |
+| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS, fed at the 121 and 132 M8 crossings | r11 |
+| Outline, aspect about 1.5 at 52% | | 123.12 x 178.2 um (core aspect 1.45), 53.0% at floorplan, 61.1% final | r09, r11 |
+| Pin edges and layers, routing on M1 to M7 | | pass (floorplan check, sign-off routing) | r11 |
+| Router and deck DRC, LVS | 0 | 0, pass | r11 |
+| LLR pins abut, south matches north | every pin | 265 of 265 | r11 |
+| Pair boundary timing, views against routed netlists | within 10 ps | 9.9 ps worst (hold at SS on apb_penable), 6.2 to 6.7 ps elsewhere | r11 |
+| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | bench |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | bench |
+| Cells | planned 48,000 placed | 41,486 synthesised, 45,644 placed, 52,116 final (size corrected, r09, r10) | r10 |
 
 Open:
 
-- The RTL is not frozen yet; the outline proposed for the freeze is the one
-  in use (die 108.432 x 162.0 um, 52.3% starting utilisation of the last
-  synthesis).
-- Hold at FF has 8.3 ps of slack, the thinnest margin of the block.
+- Mutants over all modules: 25 of 30 caught, one under the bar. The five
+  survivors are a reset value that the first slot allocation replaces, two
+  that only reload the coefficient read register in cycles nobody samples,
+  the solve start's wait for the last pilot word, which detection already
+  covers (it ends at least 26 cycles after that write), and a load of the
+  noise setting in a cycle in which its input cannot change
+  (`tb/pending`).
+- The pair comparison passes by 0.1 ps on the APB inputs (hold at SS), so
+  the pclk side of the views is the first place to look if it moves.
+- Hold at FF has 8.8 ps of slack, in the stream readers' landing buffers.
+- The sign-off equivalence and rtl checks compare functional mode only
+  (scan held off).
 
 ## Building
 
@@ -55,7 +66,7 @@ ASAP7 platform, Verilator and OpenSTA.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench with mutants, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
+| `make ci` | the test command: testbench with coverage and mutants, pilot buffer port check, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
 | `make place`, `make finish` | the flow to placement, or on to the routed database, GDS, netlist and SPEF in `build/itria_ce/final` |
 | `make views` | LEF abstract and Liberty views at SS, TT and FF in `build/itria_ce/views` |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command, and every own check |
@@ -70,5 +81,5 @@ ASAP7 platform, Verilator and OpenSTA.
 | `rtl/`, `model/`, `tb/` | RTL, reference model and memory models, testbench |
 | `constraints/`, `flow/`, `tools/` | constraints by mode, layout scripts, tool command lines |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `tests/` | own checks: floorplan, scan shift, reset, clock tree, abutment, pair timing |
+| `tests/` | own checks: floorplan, scan shift, reset, pilot buffer port, clock tree, abutment, pair timing, and the faults that each must catch |
 | `runs/` | run table and records |
