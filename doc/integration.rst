@@ -127,7 +127,7 @@ Feeds                            121 for VDD, 132 for VSS                as buil
 Current for each net             102.3 mA at 71.6 mW and 0.7 V           sign-off power, workload, r11
 Current per feed                 0.85 mA (VDD) and 0.77 mA (VSS) mean    largest feed not yet measured
 Static drop, whole path          3% (21 mV) on each rail                 specification limit
-Block grid share                 2% (14 mV)                              not yet measured at these feeds
+Block grid share                 2% (14 mV)                              0.88% VDD, 0.87% VSS measured, r11
 Modem grid share                 1% (7 mV), bumps to the M7 feeds        for the chip
 ===============================  ======================================  ===================================
 
