@@ -72,8 +72,8 @@ and a minor one leaves a behaviour unstated.
 |     | flight at the fall reports an error  |          | in the interface description,        |                        |
 |     | although it may have written.        |          | section 3.                           |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
-| R9  | The LLR valid flags have no reset    | Minor    | The flush time is stated per         | llr, scan shift        |
-|     | and need two cycles per instance to  |          | instance. The memory wrappers hold   | simulation             |
+| R9  | The LLR valid flags have no reset    | Minor    | The flush time is stated per         | reset_core (LLR part), |
+|     | and need two cycles per instance to  |          | instance. The memory wrappers hold   | scan shift simulation  |
 |     | flush. Scan shift writes random data |          | chip enable and write enable low     |                        |
 |     | into the memories through scan-flop  |          | while scan_mode is 1.                |                        |
 |     | write enables.                       |          |                                      |                        |
