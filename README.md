@@ -17,18 +17,20 @@ around it, the estimate buffers on the east.
 ## Status
 
 The RTL is frozen at commit eeb1e3e (ten lanes). The layout is routed, has
-GDS and hand-off views, and passes every sign-off check but one: the
-mutant draw over all modules catches 25 of 30 against a bar of 26, so the
-block is **not signed off**. The five survivors change no port behaviour
-(listed in `tb/pending`). The figures below come from the layout of commit
-7339a18 and runs r10 to r12 in `runs/`; the flow rebuilds that layout byte
-for byte. Figures through the memories rest on the typical-only SRAM models
-and are estimates.
+GDS and hand-off views, and the whole sign-off run r12 ends SIGNOFF OPEN:
+28 checks pass and one is open. The mutant draw over all modules catches
+25 of 30 against a bar of 26, so the block is **not signed off**. The five
+survivors change no port behaviour (listed in `tb/pending`). Every own
+check passes. The figures below come from the layout of commit 7339a18 and
+runs r10 to r12 in `runs/`; the flow rebuilds that layout byte for byte.
+Figures through the memories rest on the typical-only SRAM models and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +19.8 ps | r11 |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.8 ps (FF), +15.8 ps (SS) | r11 |
+| Shift mode at 100 MHz, setup and hold | slack >= 0 | +277.3 ps setup, +8.8 ps hold | r12 |
 | Clock insertion at SS | <= 350 ps (target 300) | 245 ps (own check), 224 ps mean (sign-off) | r11 |
 | Clock skew at SS | <= 80 ps (target 50) | 37 ps (own check), 27 ps (sign-off) | r11 |
 | Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | bench workload |
