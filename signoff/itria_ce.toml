@@ -102,6 +102,11 @@ needs   = [
 ]
 
 [[fault]]
+patch   = "tests/faults/pilot_read_next_slot.patch"
+command = "make check-pilot-port THREADS=4"
+says    = "solver reads pilot word"
+
+[[fault]]
 patch   = "tests/faults/pslverr_without_reset.patch"
 command = "make check-reset THREADS=4"
 says    = "apb_pslverr is unknown"
