@@ -38,7 +38,6 @@ scan input at FF. The worst hold in shift is the same FF path, and at SS
 the coefficient read register's done flag into a window entry's scan
 input.
 
-Not in the faults check: the pilot buffer port check of the testbench. It
-was seen to fail on a copy of the RTL with the solve start's wait removed
-and the last pilot write held for 80 cycles, but it has no [[fault]]
-entry.
+The pilot buffer port check of the testbench had no fault in this run. A
+fault was added after it (pilot reads one ring slot too far on), and the
+faults check run alone on the same build then passed 8 of 8 in 1,097 s.
