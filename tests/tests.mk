@@ -113,7 +113,9 @@ check-scan-final: finish
 SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floorplan check-reset \
                  check-abutment check-pair check-equivalence
 
-signoff-run: finish
+# The faults of the own checks damage the placed DEF and netlist and the
+# views, so those are built before the run.
+signoff-run: finish views $(BUILD)/place.def $(PLACED_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS)/signoff
 
 signoff: finish views
