@@ -21,8 +21,11 @@ GDS and hand-off views, and the whole sign-off run r12 ends SIGNOFF OPEN:
 28 checks pass and one is open. The mutant draw over all modules catches
 25 of 30 against a bar of 26, so the block is **not signed off**. The five
 survivors change no port behaviour (listed in `tb/pending`). Every own
-check passes. The figures below come from the layout of commit 7339a18 and
-runs r10 to r12 in `runs/`; the flow rebuilds that layout byte for byte.
+check passes. `make signoff` from a clean checkout (r13) rebuilt the same
+layout and figures; its faults check needed the placed files built first,
+which commit 59e8e74 does, after which the faults passed 8 of 8. The
+figures below come from the layout of commit 7339a18 and runs r10 to r13 in
+`runs/`; the flow rebuilds that layout byte for byte.
 Figures through the memories rest on the typical-only SRAM models and are
 estimates.
 
