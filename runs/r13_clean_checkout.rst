@@ -1,6 +1,6 @@
-=====================================
+=======================================
 r13: make signoff from a clean checkout
-=====================================
+=======================================
 
 ``make signoff`` ran on a fresh clone of commit 35e0bfa, from synthesis to
 GDS, views, the sign-off command and every own check, in 54 minutes on 8
