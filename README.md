@@ -43,7 +43,7 @@ estimates.
 | Pin edges and layers, routing on M1 to M7 | | pass (floorplan check, sign-off routing) | r11 |
 | Router and deck DRC, LVS | 0 | 0, pass | r11 |
 | LLR pins abut, south matches north | every pin | 265 of 265 | r11 |
-| Pair boundary timing, views against routed netlists | within 10 ps | 9.9 ps worst (hold at SS on apb_penable), 6.2 to 6.7 ps elsewhere | r11 |
+| Pair boundary timing, views against routed netlists | within 10 ps | 9.9 ps worst (hold at SS on apb_penable), 8.5 ps on the scan inputs, 1.5 ps or less on the LLR, pilot and estimate ports | r11 |
 | Coverage, lines and branches | >= 90% | 99.8%, 99.0% | bench |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | bench |
 | Cells | planned 48,000 placed | 41,486 synthesised, 45,644 placed, 52,116 final (size corrected, r09, r10) | r10 |
