@@ -94,3 +94,8 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 3.0, fakeram7_128x64 = 2.0 
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 20000
+
+# Outline frozen with the RTL: 123.12 x 178.2 um die
+[[goal]]
+figure = "die_area_um2"
+max = 21940
