@@ -45,6 +45,17 @@ define run_layout_script
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 endef
 
+# The final stages run on the ECO variant of the layout.
+# $(1) flow targets
+define run_final_layout
+	$(FLOW_MAKE) FLOW_VARIANT=eco $(1)
+endef
+
+# $(1) layout script, $(2) log name
+define run_final_script
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+endef
+
 # $(1) layout database, $(2) DEF
 define write_def
 	$(FLOW_MAKE) $(notdir $(1)).def
