@@ -102,7 +102,7 @@ check-clock: finish
 
 check-scan-final: finish
 	SCAN_SIM_COMMAND='$(SCAN_SIM_COMMAND)' \
-	    python3 tests/scan/run_shift.py $(FINAL)/$(DESIGN).v $(RESULTS)/scan_chains.txt $(CHECKS)/scan_final
+	    python3 tests/scan/run_shift.py $(FINAL)/$(DESIGN).v $(RESULTS)/scan_chains_final.txt $(CHECKS)/scan_final
 
 # ============================================================================
 # Whole sign-off from a clean checkout
