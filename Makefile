@@ -164,6 +164,26 @@ $(BUILD)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	$(call draw_layout,flow/picture.tcl,$<,$@)
 
 # ============================================================================
+# Picture of the units for the README
+# ============================================================================
+
+# The picture is committed. The routed DEF is not a prerequisite, so that
+# drawing it never starts the flow; make finish builds the DEF.
+PICTURE_PYTHON := $(or $(PYTHON_EXE),python3)
+PLATFORM_LEF   := $(FLOW_HOME)/platforms/asap7/lef
+UNITS_PICTURE  := doc/units.png
+UNITS_WIDTH    := 800
+UNITS_LEFS     := $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(foreach memory,fakeram7_128x64 fakeram_256x64 fakeram7_256x32,$(PLATFORM_LEF)/$(memory).lef)
+
+.PHONY: units-picture
+
+units-picture: flow/units_picture.py
+	@test -s $(FINAL)/$(DESIGN).def || { echo "units-picture: $(FINAL)/$(DESIGN).def is missing; run make finish"; exit 1; }
+	$(PICTURE_PYTHON) flow/units_picture.py $(FINAL)/$(DESIGN).def $(UNITS_PICTURE) $(UNITS_WIDTH) $(UNITS_LEFS)
+
+# ============================================================================
 # Feed points of the sign-off IR check
 # ============================================================================
 
