@@ -3,44 +3,46 @@ ITRIA-CE integration notes
 ================================
 
 ITRIA-CE is a flat ASAP7 hard macro that detects DMRS ports and estimates
-the channel of one component carrier. The modem places four instances in a
-column, north over south, and the 265-bit LLR bus from the demapper to the
-LDPC decoder passes through each of them in two register stages. Pilots
-and APB enter on the west edge, estimates leave on the east edge, and the
-LLR bus enters on the north edge and leaves on the south edge.
+the channel of one component carrier at 1228.8 MHz. The modem places four
+instances in a column, north over south, one per component carrier, and
+the 265-bit LLR bus from the demapper to the LDPC decoder passes through
+each of them in two register stages. Pilots and APB enter on the west
+edge, estimates leave on the east edge, and the LLR bus enters on the north
+edge and leaves on the south edge.
 
-The figures below are those of the ten-lane layout (run r10) and of the
-sign-off run on it (r11), unless they are marked as estimates or as not
-yet measured. The outline is derived in the floorplan and clocking
+The figures below are those of the ten-lane layout built in run r10 and of
+the sign-off runs r11 and r12 on it. The clean build of run r13 gave the
+same layout. Each table names the run that made its figures. Figures that
+rest on the typical-only memory models are estimates and are marked as
+such (section 8). The outline is derived in the floorplan and clocking
 description, section 1.3.
 
-1. Block
-========
+1. Outline and placement
+========================
 
-The main physical figures of the macro are listed below.
+The physical figures of one instance are listed below. Coordinates count
+from the lower left corner of the die.
 
-=========================  =====================================  ==============================
-Item                       Value                                  Status
-=========================  =====================================  ==============================
-Die                        123.120 x 178.200 um                   as built, r10
-Instance pitch in column   178.2 um                               as built, r10
-Orientation in column      R0 for every instance                  fixed
-Signal layers              M1 to M7                               fixed
-Supply pins                VDD on eleven and VSS on twelve M7     as built, r10
-                           straps
-Pins                       west 226, east 282, north and south    as built, r10
-                           265 each
-Supply                     0.7 V typical
-Power on the workload      71.6 mW at the typical corner          sign-off run r11, estimate
-=========================  =====================================  ==============================
-
-2. Abutment
-===========
+=========================  ============================================  ===========
+Item                       Value                                         Run
+=========================  ============================================  ===========
+Die                        123.120 x 178.200 um                          r10
+Core                       (1.080, 1.350) to (122.040, 176.850) um       r10
+Instance pitch in column   178.2 um, eleven M8 pitches of 16.2 um        r10
+Column of four             123.12 x 712.8 um                             r10
+Orientation                R0 for every instance                         fixed
+Signal layers              M1 to M7, with M8 and M9 left to the chip     r12
+Obstruction                M1 to M7 over the whole die (LEF abstract)    r11
+Pins                       226 west, 282 east, 265 north, 265 south      r10
+Supply pins                M7 straps, eleven VDD and twelve VSS          r10
+=========================  ============================================  ===========
 
 The instances of a column abut with no channel between them. Each is placed
-in R0, at the same x, with a y pitch equal to the die height. An instance
-must not be mirrored, because its north and south pins would then no
-longer meet.
+in R0 at the same x, and their origins are 178.2 um apart in y, so the
+south edge of one instance lies on the north edge of the next. The lowest
+origin must lie on the modem's M8 grid as section 2 gives it, so that every
+instance sees the same feed points. An instance must not be mirrored,
+because its north and south pins would then no longer meet.
 
 The LLR pins are on M5, on every third M5 track (0.144 um), at the same x
 on the north and south edges. The pins of the north edge are the inputs
@@ -54,90 +56,147 @@ llr_in_tag[j]          llr_out_tag[j]       43.260 + 0.144 j
 llr_in_valid           llr_out_valid        44.412
 =====================  ===================  =========================
 
-Each south pin of the north instance therefore touches the north pin of
-the same bit in the instance below, with no routing between them. The
-demapper above the top instance and the decoder below the bottom one must
-bring their LLR pins to the same x and layer, or route to them. In the
-layout as built every south pin matches its north partner in offset and
-layer, and two instances placed by abutment touch on all 265 pins (run
-r11).
+Each south pin of an instance therefore touches the north pin of the same
+bit in the instance below, with no routing between them. The demapper
+above the top instance and the decoder below the bottom one must bring
+their LLR pins to the same x and layer, or route to them. In the layout
+every south pin matches its north partner in offset and layer, and two
+instances placed by abutment touch on all 265 pins (run r11).
 
-3. Clocks, resets and scan
-==========================
+2. Supply feeds
+===============
 
-The requirements on the clock, reset and test pins are listed below.
+The supply pins of the block are its M7 straps, 0.544 um wide, which run
+over the full core height from y = 1.35 um to 176.85 um. The modem's M8
+straps must cross them from east to west at 16.2 um for each net, and every
+crossing of two straps of the same net is a feed point. The feed points are
+listed below. They were written from the routed grid of r10 into the
+sign-off configuration, and a make target fails when they no longer match
+the grid.
 
-==================  ====================================================================
-Pin                 Requirement
-==================  ====================================================================
-clk                 1228.8 MHz (813.8 ps), entering at the middle of the west edge
-                    (y = 89.244 um)
-pclk                100 MHz, with no phase relation to clk, on the upper west edge
-rst_n               asynchronous at the pin, low for at least 8 clk cycles with clk
-                    running. pclk must run as well, because the APB side takes its own
-                    copy of rst_n.
-presetn             asynchronous at the pin, low for at least 2 pclk cycles with pclk
-                    running
-scan_en, scan_mode  1 in scan shift, 0 in functional mode
-scan_in, scan_out   12 chains, 0 to 10 clocked by clk and 11 by pclk, on the lower west
-                    edge
-==================  ====================================================================
+=====  ==========================  ============================  ===========
+Net    M7 strap centre x (um)      M8 strap centre y (um)        Feed points
+=====  ==========================  ============================  ===========
+VDD    4.168 + 10.8 n, n = 0..10   4.05 + 16.2 m, m = 0..10      121
+VSS    3.080 + 10.8 n, n = 0..11   12.15 + 16.2 m, m = 0..10     132
+=====  ==========================  ============================  ===========
 
-The chip's clock tree reaches the clk pin of every instance. The block's
-insertion delay, from the clk pin to its registers, is contained in the
-Liberty views. In run r11 its mean is 224 ps at SS, against a limit of
-350 ps. The chip tree must clock each instance pin that much earlier than
-its own registers, so that the mean arrival at the port registers of
-ITRIA-CE matches that of the demapper, the decoder and the other
-neighbours. The port registers of the block lie within 10.2 ps of that
-mean (target 30 ps).
+The static drop may reach 3% (21 mV) of the 0.7 V supply on each rail.
+Because the drops of the block grid and the modem grid add, 2% (14 mV) is
+given to the block grid and 1% (7 mV) to the modem grid, from the bumps to
+the feed points. The drop of the block grid with ideal sources at the 253
+feed points is listed below.
 
-The core reset acts on clk as stated in the specification, section 4.1.
-pil_ready and the estimate valids go low on the first clk edge at which the
-synchronised reset is seen, the third or fourth edge after rst_n falls, and
-a beat on that edge still transfers. After the reset CTRL.ENABLE is 0, so
-software must restore the configuration and set ENABLE before the next
-symbol. The APB reset clears only the bridge. Neither reset touches the LLR
-bus.
+=====  ================  ==========  ===================
+Rail   Worst drop        Share       Run
+=====  ================  ==========  ===================
+VDD    6.16 mV, 0.88%    14 mV, 2%   r12, estimate
+VSS    6.07 mV, 0.87%    14 mV, 2%   r12, estimate
+=====  ================  ==========  ===================
 
-In scan shift both clocks run at 100 MHz, scan_mode holds both
-synchronised resets inactive and opens every clock gate, and the memories
-are held disabled. There are twelve chains: 0 to 10 hold the clk flops,
-961 or 962 each, and chain 11 the 87 pclk flops. Every scan flop has only
-an inverting output, so a chain of odd length inverts.
+The drop was computed at the sign-off power of 71.6 mW, which counts the
+memories twice (section 7), so it is an upper bound for this layout. The
+grid and its IR analyses are described in the floorplan and clocking
+description, section 8.
 
-4. Power
-========
+3. Clocks
+=========
 
-The block's supply pins are the M7 straps, 0.544 um wide at a pitch of
-10.8 um for each net, over the full core height. There are eleven for VDD,
-centred at x = 4.168 + 10.8 n um (n = 0 to 10), and twelve for VSS, centred
-at x = 3.080 + 10.8 n um (n = 0 to 11). The modem's M8 straps must cross
-them from east to west at 16.2 um for each net, and every crossing of two
-straps of the same net is a feed point of the block. The feeds and the
-shares of the IR budget are given below.
+The clock pins and what they need are listed below.
 
-===============================  ======================================  ===================================
-Item                             Value                                   Status
-===============================  ======================================  ===================================
-M8 pitch for each net            16.2 um                                 required
-VDD strap positions              y = 4.05 + 16.2 n um, n = 0 to 10       from the south edge
-VSS strap positions              y = 12.15 + 16.2 n um, n = 0 to 10      from the south edge
-Feeds                            121 for VDD, 132 for VSS                as built, r10
-Current for each net             102.3 mA at 71.6 mW and 0.7 V           sign-off power, workload, r11
-Current per feed                 0.85 mA (VDD) and 0.77 mA (VSS) mean    largest feed not yet measured
-Static drop, whole path          3% (21 mV) on each rail                 specification limit
-Block grid share                 2% (14 mV)                              0.88% VDD, 0.87% VSS measured, r11
-Modem grid share                 1% (7 mV), bumps to the M7 feeds        for the chip
-===============================  ======================================  ===================================
+=====  ======================  ======================================================
+Pin    Frequency               Requirement
+=====  ======================  ======================================================
+clk    1228.8 MHz (813.8 ps)   middle of the west edge (y = 89.244 um), 100 MHz in
+                               scan shift
+pclk   100 MHz                 upper west edge with the APB pins, no phase relation
+                               to clk
+=====  ======================  ======================================================
 
-The instance pitch of 178.2 um is eleven M8 pitches, so every instance of
-a column sees the same feeds when the column starts on the chip's strap
-grid. A column of four draws about 409 mA on each rail, at a density of
-about 3.26 W/mm2, and the modem grid must bring that current to the feeds
-within its 1% share. The power figure holds the memories at an estimate
-that is likely high. The grid and its IR analyses are described in the
-floorplan and clocking description, section 8.
+Both trees start at their pins. The port budgets of section 6 count from
+the mean clock arrival at the registers of the block. That mean, and the
+largest distance of a port register from it, are listed below for each
+corner (sign-off run r12, functional mode, routed netlist with extracted
+parasitics).
+
+=================  ========  ==================  =========  ===================  =============
+Corner             clk mean  clk port registers  pclk mean  pclk port registers  Liberty views
+=================  ========  ==================  =========  ===================  =============
+SS, 0.63 V, 100 C  224.5 ps  within 10.2 ps      86.9 ps    within 2.9 ps        to be filled
+TT, 0.7 V, 25 C    164.9 ps  within 7.1 ps       62.7 ps    within 2.5 ps        to be filled
+FF, 0.77 V, 0 C    131.6 ps  within 7.2 ps       48.8 ps    within 2.5 ps        to be filled
+=================  ========  ==================  =========  ===================  =============
+
+The chip tree must reach the clk pin of each instance that much earlier
+than the registers of its neighbours, the instances above and below it
+included, so that the mean arrivals match. At SS the largest insertion
+delay of clk is 245.3 ps and its skew over all registers 36.7 ps (own
+clock check, run r11), against limits of 350 ps and 80 ps. The Liberty
+views time every arc from the clock pin, so the insertion delay is held
+inside their arcs. The clk and pclk arrivals that each view implies are
+not yet recorded and are to be filled from the view run.
+
+4. Resets, programming and scan
+===============================
+
+The requirements on the reset pins are listed below.
+
+=======  ==============================================================
+Pin      Requirement
+=======  ==============================================================
+rst_n    asynchronous at the pin, low for at least 8 clk cycles with
+         clk running. pclk must run as well, because the APB side takes
+         its own copy of rst_n.
+presetn  asynchronous at the pin, low for at least 2 pclk cycles with
+         pclk running
+=======  ==============================================================
+
+After power-up the block is brought into use by the steps listed below, in
+this order. Both clocks run throughout.
+
+====  ===================================================  =====================================================
+Step  Action                                               Condition
+====  ===================================================  =====================================================
+1     Assert rst_n and presetn, then release them.         Low for at least the times listed above.
+2     Wait for the APB side to leave reset.                Until two to four pclk edges after rst_n rises, every
+                                                           access ends with apb_pslverr and has no effect. The
+                                                           bridge starts no transfer for 3 pclk cycles after
+                                                           presetn rises. An access refused in this time is
+                                                           repeated.
+3     Write NPRB, START_PRB, CINIT0, CINIT1, SERVED and    The order is free. A write of NPRB with 0 or a value
+      THRESH.                                              over 273 ends with apb_pslverr and has no effect.
+4     Write COEF[0] to COEF[215].                          Only while STATUS.BUSY is 0, which holds after a
+                                                           reset. Words 216 to 255 are not read by the solver.
+5     Set CTRL.ENABLE.
+6     Send the first pilot beat of a symbol, with          Beats before it are taken and discarded.
+      pil_first set.
+====  ===================================================  =====================================================
+
+A symbol captures its settings when its first beat is accepted, so a
+register write during a symbol takes effect at the next symbol. A COEF
+access while STATUS.BUSY is 1 ends with apb_pslverr and has no effect. A
+COEF write in the same cycle as a pil_first beat is done, and the first
+solve of the symbol waits for it.
+
+A core reset alone clears the datapath, the ring pointers and the register
+file, so CTRL.ENABLE returns to 0, but it keeps the contents of the
+memories. Software then repeats steps 2, 3 and 5, and writes again any COEF
+word whose write was in progress when rst_n fell. pil_ready and the
+estimate valids go low on the first clk edge that sees the synchronised
+reset, the third or fourth edge after rst_n falls, and a beat on that edge
+still transfers.
+
+An APB reset alone clears only the bridge. A transfer already passed to
+the core completes there and its acknowledge is discarded. A master that is
+not reset with the bridge sees its access restarted, so a write in it may
+be done twice. Neither reset touches the LLR bus (section 5).
+
+In scan shift scan_en and scan_mode are 1, both clocks run at 100 MHz,
+scan_mode holds both synchronised resets inactive and opens every clock
+gate, and the memories are held disabled. There are twelve chains. Chains
+0 to 10 hold the clk flops, 961 or 962 each, and chain 11 holds the 87
+pclk flops (run r11). Every scan flop has only an inverting output, so a
+chain of odd length inverts.
 
 5. LLR bus
 ==========
@@ -150,62 +209,160 @@ are unknown. Two cycles of llr_in_valid low flush one instance, and the
 demapper must hold llr_in_valid low for eight cycles to flush a column of
 four down to its bottom instance.
 
-6. Boundary timing
-==================
+6. Port budgets
+===============
 
 Port budgets count from the mean clock arrival at the registers of the
-block. The budgets of the block, which the neighbours must leave to it, are
-listed below.
+block (section 3). The functional budgets, which the neighbours must leave
+to the block, are listed below. Every minimum delay is 0. The sign-off
+timing drives every input with a BUFx4_ASAP7_75t_L.
 
-=====================  =========  =========  ===============================
-Ports                  Input      Output     Neighbour
-=====================  =========  =========  ===============================
-llr_in_*, llr_out_*    407 ps     407 ps     demapper, decoder, abutted
-                                             instances
-pil_*                  366 ps     366 ps     pilot source
-est_srv_*, est_int_*   326 ps     326 ps     MIMO and interference-rejection
-                                             detectors
-apb_*                  5 ns       5 ns       APB interconnect
-=====================  =========  =========  ===============================
+====================================  =====  =========  ==========  =====  ==========================
+Ports                                 Clock  Input max  Output max  Load   Neighbour
+====================================  =====  =========  ==========  =====  ==========================
+llr_in_*, llr_out_*                   clk    407 ps     407 ps      4 fF   demapper, decoder, abutted
+                                                                           instances
+pil_data, pil_valid, pil_first,       clk    366 ps     366 ps      10 fF  pilot source
+pil_noise, pil_ready
+est_srv_*, est_int_*                  clk    326 ps     326 ps      10 fF  MIMO and
+                                                                           interference-rejection
+                                                                           detectors
+apb_*                                 pclk   5 ns       5 ns        10 fF  APB interconnect
+rst_n                                 clk    407 ps                        reset controller
+presetn                               pclk   407 ps                        reset controller
+scan_en, scan_mode, scan_in[0..10],   clk    407 ps     407 ps      10 fF  test controller
+scan_out[0..10]
+scan_in[11], scan_out[11]             pclk   407 ps     407 ps      10 fF  test controller
+====================================  =====  =========  ==========  =====  ==========================
 
-The minimum input and output delays are 0 on every port (design review,
-R11). On the LLR bus this means that each side carries its own hold.
-ITRIA-CE repairs hold at its LLR inputs against a neighbour whose output
-changes at the mean clock arrival, and its LLR outputs change no earlier
-than that arrival. A neighbour must do the same, so it needs no hold margin
-from ITRIA-CE and gives none. Between two abutted instances this rests only on the flat
-timing of the pair (section 8), because their clock trees share nothing
-below the chip's tree.
+The path from rst_n or presetn to its first synchroniser stage is also
+bounded to one clk period (813.8 ps) without clock latency, and has no
+hold check. In scan shift every port has 5 ns in and out of a 10 ns
+period. In run r12 every port path met its budget at SS, TT and FF in both
+modes. The part of each budget that is left inside the block is derived in
+the floorplan and clocking description, section 7.2.
 
-7. Views
+The minimum delays of 0 (design review, R11) mean that on the LLR bus each
+side carries its own hold. ITRIA-CE repairs hold at its LLR inputs against
+a neighbour whose output changes at the mean clock arrival, and its LLR
+outputs change no earlier than that arrival. A neighbour must do the same,
+so it needs no hold margin from ITRIA-CE and gives none. Between two
+abutted instances this rests only on the flat timing of the pair (section
+10), because their clock trees share nothing below the chip's tree.
+
+7. Power
 ========
 
-The hand-off views are listed below. Every timing figure through a memory,
-in these notes and in the views, rests on the typical-only memory model and
-is an estimate.
+Power was computed by the sign-off run on the routed netlist with
+extracted parasitics, at the typical corner (0.7 V, 25 C), on the sustained
+workload of the testbench with clk at its full 1228.8 MHz and pclk at
+100 MHz (run r12, 52.9 us of activity). Glitches are not counted. The parts
+of the sign-off figure are listed below.
 
-=========  ======================================================================  ================
-View       Content                                                                 Status
-=========  ======================================================================  ================
-GDS        the finished layout, with cells and memories merged                     built from r10
-LEF        abstract with pins on M4 and M5, supply pins on M7, obstruction of      built from r10
-           M1 to M7
-Liberty    one view at each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF    built from r10
-           (0.77 V, 0 C)
-Netlist    routed Verilog netlist with scan chains and clock tree                  built from r10
-SPEF       parasitics extracted from the routed layout                             built from r10
-SDC        constraints of the functional and shift modes, with the port budgets    built from r10
-=========  ======================================================================  ================
+===================================  ========  ==================================  ==========================
+Part                                 Power     Source                              Status
+===================================  ========  ==================================  ==========================
+Cells, flops and clock tree          17.6 mW   instance table, r12                 from the workload
+Nine memories, Liberty views         31.0 mW   instance table, r12                 estimate
+Nine memories, statement of work     23.0 mW   memory power of the sign-off        estimate
+                                               limits
+Sign-off total                       71.6 mW   r11 and r12                         memories counted twice
+===================================  ========  ==================================  ==========================
 
-Each Liberty view is written in a session with its corner alone, from
+The sign-off total counts the memories twice. The command takes the power
+of each memory from its Liberty view and then adds the power that the
+sign-off limits state for that memory, 3 mW for each 256x64 and 256x32
+macro and 2 mW for each 128x64 macro. The instance table of r12 sums to
+48.6 mW with 31.0 mW in the nine memories, and the reported 71.6 mW is that
+sum plus 23.0 mW. The IR analysis of section 2 loads each memory with both
+figures as well (6.4 mW for each 256-word macro, 5.4 mW for each 128x64
+macro). The Liberty figure of a memory is nearly all the energy of its
+clock pin, the same for the three sizes, and it is charged on every clk
+edge because the memory clocks are not gated.
+
+With the memories counted once, one instance draws the power listed below.
+Both figures are estimates, and the chip should plan with the larger one.
+
+=========================  ========  ================  =====================
+Memories taken at          Instance  Current per rail  Column of four
+=========================  ========  ================  =====================
+Liberty views              48.6 mW   69.4 mA           194 mW, 278 mA
+Statement of work          40.6 mW   58.0 mA           162 mW, 232 mA
+=========================  ========  ================  =====================
+
+At 48.6 mW the mean current is 0.57 mA per VDD feed and 0.53 mA per VSS
+feed, and the density over the die is 2.21 W/mm2. The current of the most
+heavily loaded feed is not yet measured. The sign-off limits keep the
+memory power of the statement of work, so later sign-off runs will report
+the double count as well.
+
+8. Estimates
+============
+
+The memories have a typical Liberty view only, which stands in at SS and
+FF with a derate of 10%. The figures listed below rest on that model, or
+on the memory power of the statement of work, and are estimates.
+
+=============================================  ==========  ================================
+Figure                                         Run         Memory data used
+=============================================  ==========  ================================
+Memory power, instance power, rail currents    r12         typical view, statement of work
+Static IR drop                                 r12         both memory power figures
+Slack of every path that starts at a memory    r11, r12    typical arcs with a 10% derate
+read or ends at a memory input
+Clock arrival at the memory clock pins,        r11         typical pin loads
+208.5 to 220.3 ps at SS
+Hold buffers at the memory inputs              r10         50 ps hold of the typical view
+Minimum period at the memory clock pins        r12         typical view
+=============================================  ==========  ================================
+
+The worst setup path (+19.8 ps at SS) and the worst hold path (+8.8 ps at
+FF) of run r12 pass through no memory. The boundary arcs of the Liberty
+views pass through no memory either, because every data input is
+registered before any logic and every output comes straight from a
+flip-flop. The clock trees inside those arcs drive the memory clock pins
+with the loads of the typical view.
+
+9. Views
+========
+
+The hand-off views and the make target that rebuilds each are listed
+below. The files are written under build/itria_ce. make signoff rebuilds
+all of them from a clean checkout, then runs the sign-off command and every
+own check (run r13, 54 minutes on 8 threads).
+
+==================  =====================  ====================================  ===========================
+View                Make target            File                                  Built from
+==================  =====================  ====================================  ===========================
+Netlist, synthesis  make synth             synth/itria_ce.v                      r09, again in r13
+GDS                 make finish            final/itria_ce.gds                    r10 layout, again in r13
+Routed netlist      make finish            final/itria_ce.v                      r10 layout, again in r13
+SPEF                make finish            final/itria_ce.spef                   r10 layout, again in r13
+Routed SDC          make finish            final/itria_ce.sdc                    r10 layout, again in r13
+LEF abstract        make views             views/itria_ce.lef                    r10 layout, again in r12
+Liberty             make views             views/itria_ce_ss.lib, _tt, _ff       r10 layout, again in r12
+Pair DEF and SPEF   make check-abutment,   pair/itria_pair.def,                  r11, again in r13
+                    make check-pair        pair/itria_pair.spef
+Feed points         make feeds             sign-off configuration                r10 layout
+Unit picture        make units-picture     doc/units.png                         r10 layout
+==================  =====================  ====================================  ===========================
+
+The Liberty views are at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+(0.77 V, 0 C). Each is written in a session with its corner alone, from
 constraints with no driving cell on the clock port, and holds the sign-off
 derates inside the block. Output arcs take the late clock, setup arcs the
 early clock, and hold arcs the reverse. Cells and wires are derated by 5%,
 and the memories by 10% because they have only a typical view. The chip
-must therefore time the view instances with no further derate.
+must therefore time the view instances with no further derate. Output
+slews were measured at zero clock slew only.
 
-8. Pair timing
-==============
+The constraints of the functional and shift modes take the mean clock
+arrival from a helper of the sign-off command. The routed SDC has the
+register pins of those arrivals written out, so it needs no helper, but it
+holds the functional mode only.
+
+10. Pair timing
+===============
 
 The views are checked against the layout on itria_pair, two instances
 abutted as u_north over u_south. The pair is timed twice at each of the
@@ -219,7 +376,7 @@ of the pair feeds both instances with no wire and no driving cell, which is
 the condition the views were written under.
 
 The results of run r11 are listed below (1,795 setup and 1,791 hold
-boundary pins at each corner).
+boundary pins at each corner). The check passed again in run r13.
 
 ======  ======  ===========================  ==========================
 Corner  Check   Worst view minus flat (ps)   Worst LLR link slack (ps)
@@ -237,7 +394,3 @@ the 10 ps allowed by only 0.1 ps. The other worst differences are on
 scan_in[6] of u_north. On each instance apb_paddr[1:0], apb_prdata[31],
 apb_pwdata[31], scan_en and scan_mode are untimed in both timings, so they
 are not compared.
-
-The clock-to-output arcs of the views are measured on the derated block,
-since the router's own model leaves the derate out of them. Output slews
-were measured at zero clock slew only.
