@@ -399,14 +399,16 @@ FF, 1.2 ps under the repair target.
 ---------
 
 The sign-off power run on the workload of the testbench gives 71.6 mW at
-the typical corner and 0.7 V (run r11). That is 102.3 mA on each rail, or
-3.26 W/mm2 over the die. The report puts 17.6 mW in the logic and 54.0 mW
-in the nine memories. The memory figure is the 31.0 mW of their typical
-Liberty view plus the 23 mW that the sign-off configuration states for
-them at the figures of the statement of work (3 mW for each 256x64 or
-256x32 macro and 2 mW for each 128x64 macro). Both parts are estimates
-and may overlap, so the memory figure and the total are likely high. The
-static IR analysis takes the memories at the same 23 mW.
+the typical corner and 0.7 V (runs r11 and r12). The report puts 17.6 mW
+in the logic and 54.0 mW in the nine memories. The memory figure counts
+the memories twice. It is the 31.0 mW of their typical Liberty view, which
+the instance table of r12 holds, plus the 23 mW that the sign-off limits
+add for them at the figures of the statement of work (3 mW for each 256x64
+or 256x32 macro and 2 mW for each 128x64 macro). With the memories counted
+once the block draws 48.6 mW at their Liberty figure, or 69.4 mA on each
+rail and 2.21 W/mm2 over the die, and 40.6 mW at the figures of the
+statement of work. Both are estimates. The static IR analysis loads the
+memories with both parts as well, so its drop is an upper bound.
 
 8.2 Grid
 --------
@@ -449,9 +451,9 @@ bumps to the feed points on M7.
 
 With its sources at the 253 feed points of section 8.4, the static drop of
 this layout is 6.16 mV (0.88%) on VDD and 6.07 mV (0.87%) on VSS (run r11,
-IR check run again at these feed points). Both lie within the 2% design
-share of the block grid. The figures rest on the memory power of the
-statement of work and are estimates.
+IR check run again at these feed points, and run r12). Both lie within the
+2% design share of the block grid. The figures rest on the memory power of
+section 8.1, counted twice, and are estimates.
 
 8.4 Feeds
 ---------
@@ -466,6 +468,7 @@ points are written from the routed layout (run r10) into the sign-off
 configuration of the block, and the static IR analysis places its sources
 there.
 
-At 71.6 mW and 0.7 V each net carries 102.3 mA, or on average 0.85 mA per
-VDD feed and 0.77 mA per VSS feed. The current of the most heavily loaded
-feed is not yet measured.
+The IR analysis draws 71.6 mW, so 102.3 mA on each net, or on average
+0.85 mA per VDD feed and 0.77 mA per VSS feed. At 48.6 mW, with the
+memories counted once, the means are 0.57 mA and 0.53 mA. The current of
+the most heavily loaded feed is not yet measured.
