@@ -327,14 +327,16 @@ with the loads of the typical view.
 ========
 
 The hand-off views and the make target that rebuilds each are listed
-below. The files are written under build/itria_ce. make signoff rebuilds
-all of them from a clean checkout, then runs the sign-off command and every
-own check (run r13, 54 minutes on 8 threads).
+below. The files are written under build/itria_ce, apart from the feed
+points and the picture, which are committed. make signoff builds every
+view from a clean checkout, checks the feed points against the routed
+grid, and then runs the sign-off command and every own check (run r13, 54
+minutes on 8 threads).
 
 ==================  =====================  ====================================  ===========================
 View                Make target            File                                  Built from
 ==================  =====================  ====================================  ===========================
-Netlist, synthesis  make synth             synth/itria_ce.v                      r09, again in r13
+Synthesis netlist   make synth             synth/itria_ce.v                      r09, again in r13
 GDS                 make finish            final/itria_ce.gds                    r10 layout, again in r13
 Routed netlist      make finish            final/itria_ce.v                      r10 layout, again in r13
 SPEF                make finish            final/itria_ce.spef                   r10 layout, again in r13
@@ -344,7 +346,7 @@ Liberty             make views             views/itria_ce_ss.lib, _tt, _ff      
 Pair DEF and SPEF   make check-abutment,   pair/itria_pair.def,                  r11, again in r13
                     make check-pair        pair/itria_pair.spef
 Feed points         make feeds             sign-off configuration                r10 layout
-Unit picture        make units-picture     doc/units.png                         r10 layout
+Unit picture        make units-picture     picture at the top of the README      r10 layout
 ==================  =====================  ====================================  ===========================
 
 The Liberty views are at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
