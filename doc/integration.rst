@@ -358,10 +358,10 @@ and the memories by 10% because they have only a typical view. The chip
 must therefore time the view instances with no further derate. Output
 slews were measured at zero clock slew only.
 
-The constraints of the functional and shift modes take the mean clock
-arrival from a helper of the sign-off command. The routed SDC has the
-register pins of those arrivals written out, so it needs no helper, but it
-holds the functional mode only.
+The constraints of the functional and shift modes find the register at
+the mean clock arrival with a Tcl procedure of the sign-off command
+(at_mean_arrival). The routed SDC names those registers directly, so it
+runs without the sign-off command, but it holds the functional mode only.
 
 10. Pair timing
 ===============
