@@ -167,8 +167,8 @@ $(BUILD)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 # Picture of the units for the README
 # ============================================================================
 
-# The picture is committed. The routed DEF is not a prerequisite, so that
-# drawing it never starts the flow; make finish builds the DEF.
+# The picture is committed, and make finish builds the DEF that it is drawn
+# from. The DEF is not a prerequisite, so that drawing never starts the flow.
 PICTURE_PYTHON := $(or $(PYTHON_EXE),python3)
 PLATFORM_LEF   := $(FLOW_HOME)/platforms/asap7/lef
 UNITS_PICTURE  := doc/units.png
