@@ -71,6 +71,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains are stitched by location once the cells have places.
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(DESIGN_DIR)/scan_stitch.tcl)
 
+# Spare cells join once the logic has places, and are legalised with it.
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/spares.tcl
+
 export TNS_END_PERCENT = 100
 
 # ============================================================================

@@ -9,6 +9,10 @@ set aspect_high        1.6
 set signal_top_layer   M7
 set chain_count        12
 set pclk_chain         11
+set spare_clusters     38
+set spare_cluster_size 12
+set spare_share_low    0.008
+set spare_share_high   0.015
 
 set failures 0
 
@@ -173,6 +177,9 @@ foreach instance [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
   set name [$instance getName]
+  if {[string match {spare_*} $name]} {
+    continue
+  }
   if {[string match {BUF*} [$master getName]]
       && [regexp {^(input|output|scan_en_buffer_|place|rebuffer|split|wire|clkbuf|clkload|cts|hold)} $name]} {
     continue
@@ -555,6 +562,9 @@ proc scan_loads {net} {
 set scan_flops [dict create]
 foreach instance [$block getInsts] {
   set master_name [[$instance getMaster] getName]
+  if {[string match {spare_*} [$instance getName]]} {
+    continue
+  }
   if {[string match {SDF*} $master_name]} {
     dict set scan_flops $instance 0
   } elseif {[string match {DFF*} $master_name]} {
@@ -639,6 +649,74 @@ if {[llength $clk_lengths] > 0} {
   }
 }
 report "[dict size $scan_flops] scan flip-flops, $outside outside the chains"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spares are named spare_CLUSTER_KIND_COPY, ties spare_CLUSTER_tie_COPY. The
+# DEF carries no dont_touch, so a spare that a repair resized or removed
+# shows by its master and the count. Every input but the flop's clock must
+# be on a tie net.
+set spare_masters [dict create inv INVx2 buf BUFx4 nand NAND2x1 nor NOR2x1 aoi AOI21x1 oai OAI21x1 \
+                     xor XOR2x1 ao AO22x1 flop SDFHx1 tie TIELOx1]
+set spare_cells  0
+set spare_flops  0
+set spare_ties   0
+set logic_cells  0
+set cluster_seen [dict create]
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {[$master isBlock] || [physical_only $master]} {
+    continue
+  }
+  set name [$instance getName]
+  if {![regexp {^spare_(\d+)_(\w+)_\d+$} $name -> cluster kind]} {
+    incr logic_cells
+    continue
+  }
+  if {![$instance isPlaced]} {
+    fail "spare $name is not placed"
+  }
+  if {![dict exists $spare_masters $kind] || ![string match "[dict get $spare_masters $kind]_*" [$master getName]]} {
+    fail "spare $name is a [$master getName]"
+  }
+  if {$kind eq "tie"} {
+    incr spare_ties
+    continue
+  }
+  incr spare_cells
+  dict incr cluster_seen $cluster
+  foreach iterm [$instance getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$kind eq "flop" && $pin eq "CLK"} {
+      continue
+    }
+    if {$net eq "NULL" || ![string match {spare_*_tie_net_*} [$net getName]]} {
+      fail "spare $name/$pin is not on a tie net"
+    }
+  }
+  if {$kind eq "flop"} {
+    incr spare_flops
+  }
+}
+set spare_share [expr {double($spare_cells) / max(1, $logic_cells)}]
+report [format "spares: %d cells (%d flops) in %d clusters, %d ties, %.2f%% of %d logic cells" \
+  $spare_cells $spare_flops [dict size $cluster_seen] $spare_ties [expr {100 * $spare_share}] $logic_cells]
+if {$spare_cells != $spare_clusters * $spare_cluster_size || [dict size $cluster_seen] != $spare_clusters} {
+  fail "expected $spare_clusters spare clusters of $spare_cluster_size cells"
+}
+if {$spare_flops != $spare_clusters} {
+  fail "$spare_flops spare flops, expected one a cluster"
+}
+if {$spare_share < $spare_share_low || $spare_share > $spare_share_high} {
+  fail [format "spare share %.2f%% outside %.1f%% to %.1f%%" [expr {100 * $spare_share}] \
+    [expr {100 * $spare_share_low}] [expr {100 * $spare_share_high}]]
+}
 
 # ----------------------------------------------------------------------------
 # Result
