@@ -27,8 +27,8 @@ SYNTH_NETLIST   := $(BUILD)/synth/$(DESIGN).v
 SYNTH_INPUTS    := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/wire_rc.tcl \
                    flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(wildcard flow/scan_stitch.tcl)
-CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(wildcard flow/scan_stitch.tcl) flow/spares.tcl
+CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.tcl flow/scan_order.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.sha flow/route.tcl
 FINISH_INPUTS    = $(STAMPS)/route.sha flow/final_rc.tcl flow/final_report.tcl
 
@@ -145,20 +145,82 @@ $(RESULTS)/6_final.def: $(STAMPS)/finish.sha
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(call run_layout,do-gds)
+	rm -f $(RESULTS)/6_1_merged.gds
 
-$(FINAL)/$(DESIGN).def: $(RESULTS)/6_final.def
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+# The routed layout is extracted by the sign-off command, and the ECO stage
+# repairs what fails with those parasitics and applies the netlist edits in
+# eco/edits.txt. Its database is a flow variant of its own, from which the
+# final report, GDS and views are written.
+ROUTED      := $(BUILD)/route
+ECO         := $(BUILD)/eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/eco
+ECO_EDITS   := eco/edits.txt
+ECO_INPUTS   = $(STAMPS)/finish.sha flow/eco.tcl $(ECO_EDITS)
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.def
+
+# The routed layout and its parasitics stay in build/ by link or in SS and
+# FF only, because the faults of the sign-off copy the build.
+$(ROUTED)/$(DESIGN).def: $(RESULTS)/6_final.def
+	mkdir -p $(ROUTED)
+	ln -sf $< $@
+
+$(ROUTED)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(ROUTED)
+	ln -sf $< $@
+
+$(ECO)/SS.spef: $(ROUTED)/$(DESIGN).def $(ROUTED)/$(DESIGN).gds
+	mkdir -p $(ECO)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(patsubst $(CURDIR)/%,%,$(ROUTED)) \
+	    -j $(THREADS) --out $(ECO)/extraction > $(ECO)/extraction.log 2>&1 \
+	    || { tail -20 $(ECO)/extraction.log; exit 1; }
+	cp $(ECO)/extraction/parasitics/FF.spef $(ECO)/FF.spef
+	cp $(ECO)/extraction/parasitics/SS.spef $(ECO)/SS.spef
+	rm -rf $(ECO)/extraction
+
+$(STAMPS)/eco.sha: $(RESULTS)/6_final.def FORCE
+	$(call refresh_stamp,$@,$(ECO_INPUTS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha $(ECO)/SS.spef
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS)
+	ln -sf $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
+	ECO_SPEF_DIR=$(ECO) ECO_EDITS=$(CURDIR)/$(ECO_EDITS) ECO_REPORT=$(ECO)/eco_changes.rpt \
+	    $(call run_final_script,flow/eco.tcl,6_eco)
+	cat $(ECO)/eco_changes.rpt | head -3
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call run_final_layout,do-6_report)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(call run_final_layout,do-gds)
+	rm -f $(ECO_RESULTS)/6_1_merged.gds
+
+# ============================================================================
+# Final views of the layout
+# ============================================================================
+
+$(FINAL)/$(DESIGN).def: $(ECO_RESULTS)/6_final.def
 	mkdir -p $(FINAL)
 	cp $< $@
-	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
-	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN).sdc
-	cp $(RESULTS)/6_final.spef $(FINAL)/$(DESIGN).spef
+	cp $(ECO_RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.sdc $(FINAL)/$(DESIGN).sdc
+	cp $(ECO_RESULTS)/6_final.spef $(FINAL)/$(DESIGN).spef
 
-$(FINAL)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+$(FINAL)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(FINAL)
 	cp $< $@
 
-$(BUILD)/final_timing.rpt: $(RESULTS)/6_final.def
-	cp $(REPORTS)/6_timing.rpt $@
+$(BUILD)/final_timing.rpt: $(ECO_RESULTS)/6_final.def
+	cp $(ECO_REPORTS)/6_timing.rpt $@
 
 $(BUILD)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	$(call draw_layout,flow/picture.tcl,$<,$@)

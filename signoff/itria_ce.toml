@@ -5,10 +5,15 @@ include = ["signoff/itria_ce.limits.toml", "signoff/itria_ce.feeds.toml"]
 design  = "design.json"
 patience = 3
 
+# The ECO stage reads the parasitics of the routed layout before it, with
+# -D layout=build/itria_ce/route.
+[vars]
+layout = "build/itria_ce/final"
+
 [files]
 synth = "build/itria_ce/synth/itria_ce.v"
-def   = "build/itria_ce/final/itria_ce.def"
-gds   = "build/itria_ce/final/itria_ce.gds"
+def   = "$layout/itria_ce.def"
+gds   = "$layout/itria_ce.gds"
 
 # Modes
 [[mode]]
@@ -88,6 +93,20 @@ needs   = [
 ]
 
 [[fault]]
+name    = "spare_resized"
+build   = '''sed -i -E 's/^( +- spare_[0-9]+_nand_0 )NAND2x1_/\1NAND2x2_/' build/itria_ce/place.def && grep -q 'spare_00_nand_0 NAND2x2' build/itria_ce/place.def'''
+command = "make check-floorplan THREADS=4"
+says    = "spare spare_00_nand_0 is a NAND2x2"
+needs   = [
+    "build/itria_ce/synth/itria_ce.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
+    "build/itria_ce/place.def",
+    "build/itria_ce/place.v",
+]
+
+[[fault]]
 name    = "scan_input_tied"
 build   = "python3 tests/faults/tie_scan_input.py build/itria_ce/place.v build/itria_ce/flow/results/asap7/itria_ce/base/scan_chains.txt 3 1"
 command = "make check-scan THREADS=4"
@@ -130,6 +149,14 @@ needs   = [
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/eco/SS.spef",
+    "build/itria_ce/eco/FF.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_1_fill.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.v",
     "build/itria_ce/final/itria_ce.def",
     "build/itria_ce/final/itria_ce.gds",
     "build/itria_ce/final/itria_ce.spef",
@@ -156,6 +183,14 @@ needs   = [
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/eco/SS.spef",
+    "build/itria_ce/eco/FF.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_1_fill.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.v",
     "build/itria_ce/final/itria_ce.def",
     "build/itria_ce/final/itria_ce.gds",
     "build/itria_ce/final/itria_ce.spef",
@@ -182,6 +217,14 @@ needs   = [
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/eco/SS.spef",
+    "build/itria_ce/eco/FF.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_1_fill.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.v",
     "build/itria_ce/final/itria_ce.def",
     "build/itria_ce/final/itria_ce.gds",
     "build/itria_ce/final/itria_ce.spef",
@@ -212,6 +255,14 @@ needs   = [
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
     "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/eco/SS.spef",
+    "build/itria_ce/eco/FF.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_1_fill.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.v",
     "build/itria_ce/final/itria_ce.def",
     "build/itria_ce/final/itria_ce.gds",
     "build/itria_ce/final/itria_ce.spef",
