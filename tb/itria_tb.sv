@@ -1301,6 +1301,47 @@ module itria_tb;
     end
 
     // ========================================================================
+    // Port trace
+    // ========================================================================
+
+`ifdef ITRIA_PORT_TRACE
+    // Every output at every edge of its clock, for comparing two builds of
+    // the block. The sign-off bench writes no files, so this stays out of it.
+    int trace_clk_file  = 0;
+    int trace_pclk_file = 0;
+
+    initial begin : port_trace_open
+        string name;
+
+        if ($value$plusargs("port_trace=%s", name)) begin
+            trace_clk_file = $fopen({name, ".clk"}, "w");
+            trace_pclk_file = $fopen({name, ".pclk"}, "w");
+        end
+    end
+
+    always @(posedge clk) begin
+        if (trace_clk_file != 0)
+            $fdisplay(trace_clk_file, "%0d pil_ready %b srv %b %h %h %h %b %b int %b %h %h %h %b %b llr %b %h %h scan %h",
+                      cycle, pil_ready,
+                      est_srv_valid, est_srv_data, est_srv_group, est_srv_port, est_srv_last, est_srv_empty,
+                      est_int_valid, est_int_data, est_int_group, est_int_port, est_int_last, est_int_empty,
+                      llr_out_valid, llr_out_tag, llr_out_data, scan_out);
+    end
+
+    always @(posedge pclk) begin
+        if (trace_pclk_file != 0)
+            $fdisplay(trace_pclk_file, "%0d prdata %h pready %b pslverr %b", pclk_cycle, apb_prdata, apb_pready, apb_pslverr);
+    end
+
+    final begin
+        if (trace_clk_file != 0)
+            $fclose(trace_clk_file);
+        if (trace_pclk_file != 0)
+            $fclose(trace_pclk_file);
+    end
+`endif
+
+    // ========================================================================
     // Pilot buffer port
     // ========================================================================
 
