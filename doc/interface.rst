@@ -65,9 +65,7 @@ and for at most 500 cycles at a symbol start.
 --------------------
 
 A beat carries one port at one pilot tone for all four antennas, with I in
-the low 16 bits and Q in the high 16 bits of each antenna's field. After a
-core reset ``est_*_group``, ``est_*_port``, ``est_*_last`` and
-``est_*_empty`` are 0 until the first beat is offered. A beat
+the low 16 bits and Q in the high 16 bits of each antenna's field. A beat
 transfers on a ``clk`` edge at which ``est_*_valid`` and ``est_*_ready`` are
 both 1. Once valid, a beat is held unchanged until it transfers, except
 through a core reset. The two streams are independent, and a stalled sink
@@ -77,6 +75,12 @@ groups each, so with both sinks stalled ingest takes at least ten 4-PRB
 groups (480 beats) of a symbol before ``pil_ready`` stays low. The two
 stream readers take the estimate memories in turn, so two streams with the
 same load and ready sinks stay within four beats of each other.
+
+After a core reset ``est_*_group``, ``est_*_port``, ``est_*_last`` and
+``est_*_empty`` are 0 until the first beat is offered, and ``est_*_data`` is
+not defined. While ``est_*_valid`` is 0, ``est_*_data`` and these four outputs
+do not change except through a core reset. They keep the beat that
+transferred last, or the values that the reset left.
 
 1.3 LLR bus
 -----------

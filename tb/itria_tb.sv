@@ -190,6 +190,7 @@ module itria_tb;
     longint      llr_checked      = 0;
     int          balance_worst    = -1;
     longint      sideband_checked = 0;
+    longint      idle_checked     = 0;
 
     function automatic void fail(string text);
         error_count++;
@@ -1106,6 +1107,13 @@ module itria_tb;
     int     reset_edges_low  = 0;
     bit     checks_on        = 1'b0;
 
+    // The block leaves a core reset three clk edges after rst_n rises, so
+    // the stream outputs are held to the cycle before from the fourth.
+    localparam int STREAM_SETTLE_EDGES = 4;
+    int        stream_settle  = 0;
+    bit        idle_known [2] = '{0, 0};
+    est_beat_t idle_beat [2];
+
     function automatic void drop_everything();
         for (int s = 0; s < 2; s++)
             stream_records[s].delete();
@@ -1191,6 +1199,10 @@ module itria_tb;
             if (rst_n && reset_edges_low > 1)
                 core_reset_watch = 1'b0;
         end
+        if (!rst_n)
+            stream_settle = STREAM_SETTLE_EDGES;
+        else if (stream_settle > 0)
+            stream_settle--;
 
         if (checks_on) begin
             if ($isunknown({pil_ready, valid[0], valid[1]}))
@@ -1203,6 +1215,16 @@ module itria_tb;
                                    stream_name[s], beat_text(held_beat[s]), valid[s], beat_text(beat[s])));
                 held_valid[s] = valid[s] && !ready[s];
                 held_beat[s] = beat[s];
+
+                // no change while not valid, once the reset has settled
+                if (!valid[s] && idle_known[s] && stream_settle == 0) begin
+                    idle_checked++;
+                    if (beat[s] !== idle_beat[s])
+                        fail($sformatf("%s stream changed while not valid: %s became %s",
+                                       stream_name[s], beat_text(idle_beat[s]), beat_text(beat[s])));
+                end
+                idle_known[s] = stream_settle == 0;
+                idle_beat[s] = beat[s];
 
                 // sideband at 0 from the end of a core reset to the first beat
                 if (valid[s])
@@ -1460,6 +1482,9 @@ module itria_tb;
         if (sideband_checked == 0)
             fail("no sideband was compared after a reset");
         $display("%s: %0d stream cycles compared with a zero sideband after reset", test_name, sideband_checked);
+        if (idle_checked == 0)
+            fail("no stream cycle without a beat was compared");
+        $display("%s: %0d stream cycles without a beat held to the cycle before", test_name, idle_checked);
         $display("%s: %0d LLR cycles compared", test_name, llr_checked);
         finished = 1'b1;
         if (error_count == 0)
