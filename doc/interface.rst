@@ -97,6 +97,15 @@ four wait states while it crosses into ``clk`` and back. An access refused
 while the core is in reset ends after one wait state. Bits 1:0 of ``apb_paddr`` are ignored, and
 ``apb_pstrb`` and ``apb_pprot`` are not provided.
 
+``apb_pready`` is 1 for one ``pclk`` cycle at the end of each transfer, in
+its access phase, and 0 in every other cycle. ``apb_pslverr`` is 1 only
+together with ``apb_pready``. ``apb_prdata`` changes only in that cycle, to
+the read data for a read and to 0 for a write or a transfer that ends with
+``apb_pslverr``, and then holds until the next transfer ends. An APB reset
+clears it to 0. Because ``presetn`` is synchronised, ``apb_pready`` can still
+rise on either of the two ``pclk`` edges after ``presetn`` falls, whether or
+not the master is still in the access phase.
+
 2. Registers
 ============
 

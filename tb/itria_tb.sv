@@ -510,6 +510,42 @@ module itria_tb;
         end
     end
 
+    // APB outputs between transfers. After presetn falls the bridge may
+    // still end a transfer on the next two pclk edges, so they are judged
+    // again only from the third edge after presetn is back high.
+    localparam int APB_SETTLE_EDGES = 3;
+    int          apb_settle       = APB_SETTLE_EDGES;
+    bit          prdata_reset     = 1'b1;
+    logic [31:0] prdata_last;
+    longint      apb_idle_checked = 0;
+
+    always @(posedge pclk) begin
+        if (!presetn)
+            apb_settle = APB_SETTLE_EDGES;
+        else if (apb_settle > 0)
+            apb_settle--;
+
+        if (apb_settle > 0) begin
+            prdata_reset = 1'b1;
+        end else begin
+            if (checks_on) begin
+                apb_idle_checked++;
+                if (apb_pslverr && !apb_pready)
+                    fail("apb_pslverr is 1 without apb_pready");
+                if (apb_pready && !(apb_psel && apb_penable))
+                    fail($sformatf("apb_pready is 1 outside an access phase (psel %0d, penable %0d)", apb_psel, apb_penable));
+                if (apb_pready && apb_pwrite && apb_prdata !== 32'd0)
+                    fail($sformatf("a write ends with apb_prdata 0x%08h, not 0", apb_prdata));
+                if (!apb_pready && prdata_reset && apb_prdata !== 32'd0)
+                    fail($sformatf("apb_prdata reads 0x%08h after an APB reset, not 0", apb_prdata));
+                if (!apb_pready && !prdata_reset && apb_prdata !== prdata_last)
+                    fail($sformatf("apb_prdata changed between transfers, from 0x%08h to 0x%08h", prdata_last, apb_prdata));
+            end
+            prdata_reset &= !apb_pready;
+            prdata_last = apb_prdata;
+        end
+    end
+
     function automatic int apb_post(bit write, logic [11:0] addr, logic [31:0] wdata);
         apb_request_t request;
 
@@ -1484,7 +1520,10 @@ module itria_tb;
         $display("%s: %0d stream cycles compared with a zero sideband after reset", test_name, sideband_checked);
         if (idle_checked == 0)
             fail("no stream cycle without a beat was compared");
+        if (apb_idle_checked == 0)
+            fail("no APB output was compared between transfers");
         $display("%s: %0d stream cycles without a beat held to the cycle before", test_name, idle_checked);
+        $display("%s: %0d pclk cycles of APB outputs judged, between transfers and at their ends", test_name, apb_idle_checked);
         $display("%s: %0d LLR cycles compared", test_name, llr_checked);
         finished = 1'b1;
         if (error_count == 0)
