@@ -61,6 +61,11 @@ symbol, the first with ``pil_first`` set. ``pil_noise`` is read only on a
 beat that starts a symbol. The block may hold ``pil_ready`` low at any time,
 and for at most 500 cycles at a symbol start.
 
+``pil_ready`` is not held while ``pil_valid`` is 0. It follows the room in
+the two-entry skid buffer in front of ingest, so it can fall and rise in
+any cycle, whether or not a beat is offered. A source must raise
+``pil_valid`` without waiting for ``pil_ready``.
+
 1.2 Estimate streams
 --------------------
 
