@@ -61,13 +61,16 @@ symbol, the first with ``pil_first`` set. ``pil_noise`` is read only on a
 beat that starts a symbol. The block may hold ``pil_ready`` low at any time,
 and for at most 500 cycles at a symbol start.
 
+``pil_ready`` is not held while ``pil_valid`` is 0. It follows the room in
+the two-entry skid buffer in front of ingest, so it can fall and rise in
+any cycle, whether or not a beat is offered. A source must raise
+``pil_valid`` without waiting for ``pil_ready``.
+
 1.2 Estimate streams
 --------------------
 
 A beat carries one port at one pilot tone for all four antennas, with I in
-the low 16 bits and Q in the high 16 bits of each antenna's field. After a
-core reset ``est_*_group``, ``est_*_port``, ``est_*_last`` and
-``est_*_empty`` are 0 until the first beat is offered. A beat
+the low 16 bits and Q in the high 16 bits of each antenna's field. A beat
 transfers on a ``clk`` edge at which ``est_*_valid`` and ``est_*_ready`` are
 both 1. Once valid, a beat is held unchanged until it transfers, except
 through a core reset. The two streams are independent, and a stalled sink
@@ -77,6 +80,12 @@ groups each, so with both sinks stalled ingest takes at least ten 4-PRB
 groups (480 beats) of a symbol before ``pil_ready`` stays low. The two
 stream readers take the estimate memories in turn, so two streams with the
 same load and ready sinks stay within four beats of each other.
+
+After a core reset ``est_*_group``, ``est_*_port``, ``est_*_last`` and
+``est_*_empty`` are 0 until the first beat is offered, and ``est_*_data`` is
+not defined. While ``est_*_valid`` is 0, ``est_*_data`` and these four outputs
+do not change except through a core reset. They keep the beat that
+transferred last, or the values that the reset left.
 
 1.3 LLR bus
 -----------
@@ -92,6 +101,15 @@ The bridge follows APB3. Every transfer that reaches the core takes at least
 four wait states while it crosses into ``clk`` and back. An access refused
 while the core is in reset ends after one wait state. Bits 1:0 of ``apb_paddr`` are ignored, and
 ``apb_pstrb`` and ``apb_pprot`` are not provided.
+
+``apb_pready`` is 1 for one ``pclk`` cycle at the end of each transfer, in
+its access phase, and 0 in every other cycle. ``apb_pslverr`` is 1 only
+together with ``apb_pready``. ``apb_prdata`` changes only in that cycle, to
+the read data for a read and to 0 for a write or a transfer that ends with
+``apb_pslverr``, and then holds until the next transfer ends. An APB reset
+clears it to 0. Because ``presetn`` is synchronised, ``apb_pready`` can still
+rise on either of the two ``pclk`` edges after ``presetn`` falls, whether or
+not the master is still in the access phase.
 
 2. Registers
 ============

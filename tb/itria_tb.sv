@@ -190,6 +190,7 @@ module itria_tb;
     longint      llr_checked      = 0;
     int          balance_worst    = -1;
     longint      sideband_checked = 0;
+    longint      idle_checked     = 0;
 
     function automatic void fail(string text);
         error_count++;
@@ -506,6 +507,42 @@ module itria_tb;
                     apb_pwdata <= jitter.word();
                 end
             end
+        end
+    end
+
+    // APB outputs between transfers. After presetn falls the bridge may
+    // still end a transfer on the next two pclk edges, so they are judged
+    // again only from the third edge after presetn is back high.
+    localparam int APB_SETTLE_EDGES = 3;
+    int          apb_settle       = APB_SETTLE_EDGES;
+    bit          prdata_reset     = 1'b1;
+    logic [31:0] prdata_last;
+    longint      apb_idle_checked = 0;
+
+    always @(posedge pclk) begin
+        if (!presetn)
+            apb_settle = APB_SETTLE_EDGES;
+        else if (apb_settle > 0)
+            apb_settle--;
+
+        if (apb_settle > 0) begin
+            prdata_reset = 1'b1;
+        end else begin
+            if (checks_on) begin
+                apb_idle_checked++;
+                if (apb_pslverr && !apb_pready)
+                    fail("apb_pslverr is 1 without apb_pready");
+                if (apb_pready && !(apb_psel && apb_penable))
+                    fail($sformatf("apb_pready is 1 outside an access phase (psel %0d, penable %0d)", apb_psel, apb_penable));
+                if (apb_pready && apb_pwrite && apb_prdata !== 32'd0)
+                    fail($sformatf("a write ends with apb_prdata 0x%08h, not 0", apb_prdata));
+                if (!apb_pready && prdata_reset && apb_prdata !== 32'd0)
+                    fail($sformatf("apb_prdata reads 0x%08h after an APB reset, not 0", apb_prdata));
+                if (!apb_pready && !prdata_reset && apb_prdata !== prdata_last)
+                    fail($sformatf("apb_prdata changed between transfers, from 0x%08h to 0x%08h", prdata_last, apb_prdata));
+            end
+            prdata_reset &= !apb_pready;
+            prdata_last = apb_prdata;
         end
     end
 
@@ -1106,6 +1143,13 @@ module itria_tb;
     int     reset_edges_low  = 0;
     bit     checks_on        = 1'b0;
 
+    // The block leaves a core reset three clk edges after rst_n rises, so
+    // the stream outputs are held to the cycle before from the fourth.
+    localparam int STREAM_SETTLE_EDGES = 4;
+    int        stream_settle  = 0;
+    bit        idle_known [2] = '{0, 0};
+    est_beat_t idle_beat [2];
+
     function automatic void drop_everything();
         for (int s = 0; s < 2; s++)
             stream_records[s].delete();
@@ -1191,6 +1235,10 @@ module itria_tb;
             if (rst_n && reset_edges_low > 1)
                 core_reset_watch = 1'b0;
         end
+        if (!rst_n)
+            stream_settle = STREAM_SETTLE_EDGES;
+        else if (stream_settle > 0)
+            stream_settle--;
 
         if (checks_on) begin
             if ($isunknown({pil_ready, valid[0], valid[1]}))
@@ -1203,6 +1251,16 @@ module itria_tb;
                                    stream_name[s], beat_text(held_beat[s]), valid[s], beat_text(beat[s])));
                 held_valid[s] = valid[s] && !ready[s];
                 held_beat[s] = beat[s];
+
+                // no change while not valid, once the reset has settled
+                if (!valid[s] && idle_known[s] && stream_settle == 0) begin
+                    idle_checked++;
+                    if (beat[s] !== idle_beat[s])
+                        fail($sformatf("%s stream changed while not valid: %s became %s",
+                                       stream_name[s], beat_text(idle_beat[s]), beat_text(beat[s])));
+                end
+                idle_known[s] = stream_settle == 0;
+                idle_beat[s] = beat[s];
 
                 // sideband at 0 from the end of a core reset to the first beat
                 if (valid[s])
@@ -1299,6 +1357,47 @@ module itria_tb;
         if (checks_on && $realtime != pclk_edge_time)
             fail($sformatf("an APB output changed %0.3f ns after the last pclk edge", $realtime - pclk_edge_time));
     end
+
+    // ========================================================================
+    // Port trace
+    // ========================================================================
+
+`ifdef ITRIA_PORT_TRACE
+    // Every output at every edge of its clock, for comparing two builds of
+    // the block. The sign-off bench writes no files, so this stays out of it.
+    int trace_clk_file  = 0;
+    int trace_pclk_file = 0;
+
+    initial begin : port_trace_open
+        string name;
+
+        if ($value$plusargs("port_trace=%s", name)) begin
+            trace_clk_file = $fopen({name, ".clk"}, "w");
+            trace_pclk_file = $fopen({name, ".pclk"}, "w");
+        end
+    end
+
+    always @(posedge clk) begin
+        if (trace_clk_file != 0)
+            $fdisplay(trace_clk_file, "%0d pil_ready %b srv %b %h %h %h %b %b int %b %h %h %h %b %b llr %b %h %h scan %h",
+                      cycle, pil_ready,
+                      est_srv_valid, est_srv_data, est_srv_group, est_srv_port, est_srv_last, est_srv_empty,
+                      est_int_valid, est_int_data, est_int_group, est_int_port, est_int_last, est_int_empty,
+                      llr_out_valid, llr_out_tag, llr_out_data, scan_out);
+    end
+
+    always @(posedge pclk) begin
+        if (trace_pclk_file != 0)
+            $fdisplay(trace_pclk_file, "%0d prdata %h pready %b pslverr %b", pclk_cycle, apb_prdata, apb_pready, apb_pslverr);
+    end
+
+    final begin
+        if (trace_clk_file != 0)
+            $fclose(trace_clk_file);
+        if (trace_pclk_file != 0)
+            $fclose(trace_pclk_file);
+    end
+`endif
 
     // ========================================================================
     // Pilot buffer port
@@ -1419,6 +1518,12 @@ module itria_tb;
         if (sideband_checked == 0)
             fail("no sideband was compared after a reset");
         $display("%s: %0d stream cycles compared with a zero sideband after reset", test_name, sideband_checked);
+        if (idle_checked == 0)
+            fail("no stream cycle without a beat was compared");
+        if (apb_idle_checked == 0)
+            fail("no APB output was compared between transfers");
+        $display("%s: %0d stream cycles without a beat held to the cycle before", test_name, idle_checked);
+        $display("%s: %0d pclk cycles of APB outputs judged, between transfers and at their ends", test_name, apb_idle_checked);
         $display("%s: %0d LLR cycles compared", test_name, llr_checked);
         finished = 1'b1;
         if (error_count == 0)
