@@ -128,17 +128,22 @@ eco_note "edits: $edits from [file tail $edit_file]"
 # Repair
 # ============================================================================
 
-# The stage repairs only what fails at the sign-off parasitics. With
-# nothing failing and no edit, the routed database goes on unchanged.
-set repair [expr {$setup_before < 0 || $hold_before < 0}]
+# The stage repairs only what fails at the sign-off parasitics. Hold is
+# repaired to the flow's margin once it fails. With nothing failing and no
+# edit, the routed database goes on unchanged.
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set repair_setup [expr {$setup_before < 0}]
+set repair_hold  [expr {$hold_before < 0}]
+set repair       [expr {$repair_setup || $repair_hold}]
 if {$repair || $edits > 0} {
   remove_fillers
   global_route -start_incremental
-  if {$setup_before < 0} {
+  if {$repair_setup} {
     repair_timing -setup -verbose
   }
-  if {$hold_before < 0} {
-    repair_timing -hold -hold_margin 0 -verbose
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
   }
   detailed_placement
   check_placement -verbose
