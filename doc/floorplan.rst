@@ -8,9 +8,10 @@ floorplan follows that flow. The macro is flat, with nine memories and
 45,644 placed cells (taps and fill not counted), and it is clocked at
 1228.8 MHz (813.8 ps).
 
-The figures in this document are those of the ten-lane layout (run r10) and
-of the sign-off run on it (r11), unless they are marked as estimates or as
-not yet measured. The memories have a typical Liberty view only, which
+The figures in this document are those of the ten-lane layout with spare
+cells and the scan order of section 7.4 (run r16), or of the first ten-lane
+layout (runs r10 and r11) where so marked, unless they are marked as
+estimates or as not yet measured. The memories have a typical Liberty view only, which
 stands in at every corner with a derate of 10%. Every timing figure through
 a memory is therefore an estimate (section 7).
 
@@ -61,10 +62,35 @@ Stage                      Cells   Cell area (um2)  Utilisation  Run
 Synthesis                  41,486  6,434.2          52.0%        r09
 Placement                  45,644  7,710.3          58.5%        r10
 Final                      52,116  8,250.6          61.1%        r10
+Placement, with spares     46,176                                r16
+Final, with spares         49,734  8,128.9          60.5%        r16
 =========================  ======  ===============  ===========  ===
 
-SLVT cells make up 9.3% of the final cells (4,851 of 52,116, run r11),
+SLVT cells make up 8.7% of the final cells (4,347 of 49,734, run r16),
 against a limit of 32%.
+
+The flow adds cells after placement for the clock tree, hold and the last
+setup and slew repairs. They are counted below by origin from the cell
+names that the flow gives (flow/report_cells.tcl), for the first ten-lane
+layout and the layout of run r16.
+
+==========================  ==========  =========  ==========  =========
+Origin                      r10 placed  r10 final  r16 placed  r16 final
+==========================  ==========  =========  ==========  =========
+Synthesis                   41,107      40,978     41,107      40,811
+Setup and slew repair       2,848       2,938      2,848       3,131
+Port buffers                1,005       1,008      1,005       1,008
+Scan enable tree            544         544        544         544
+Clock gates                 122         122        122         122
+Tie cells                   18          18         18          18
+Clock tree                              734                    820
+Hold buffers                            5,774                  2,748
+Spare cells and their ties                         532         532
+Total                       45,644      52,116     46,176      49,734
+==========================  ==========  =========  ==========  =========
+
+Hold repair and the tree make the difference. Section 7.4 gives the hold
+buffers by path and the scan order that removed most of them.
 
 1.3 Outline
 -----------
@@ -274,26 +300,26 @@ One tree drives the 10,575 flip-flops of clk, its 121 clock gates and the
 clock pins of the nine memories. It is built with a skew bound of 40 ps,
 which keeps the tree and its routing within the 50 ps skew target. The
 memory clock pins stay on the tree, and the bound balances them against
-the registers. The tree has 719 clock buffers (run r10), from BUFx2 to
-BUFx24, each sized by its load. For placement and the tree, clock wires
+the registers. The tree has 820 clock buffers (run r16), from BUFx2 to
+BUFx24, each sized by its load. The 38 spare flops hang on it too. For placement and the tree, clock wires
 are estimated at the resistance of M5.
 
 The targets and the results are listed below. The clock check times the
 routed DEF at SS, and the sign-off figures come from the sign-off timing
-of the same layout. Both are from run r11.
+of the same layout. Both are from run r16.
 
 ===========================================  ======  ======  =========  ========
 Figure (clk)                                 Target  Limit   Check      Sign-off
 ===========================================  ======  ======  =========  ========
-Insertion delay from the clk pin             300 ps  350 ps  245.3 ps   224 ps
-Skew over all registers                      50 ps   80 ps   36.7 ps    27 ps
-Port registers from the mean arrival         30 ps                      10.2 ps
-Clock slew at register pins (limit at TT)            60 ps              29 ps
+Insertion delay from the clk pin             300 ps  350 ps  237.3 ps   223 ps
+Skew over all registers                      50 ps   80 ps   29.1 ps    19 ps
+Port registers from the mean arrival         30 ps                      8.1 ps
+Clock slew at register pins (limit at TT)            60 ps              30 ps
 ===========================================  ======  ======  =========  ========
 
 The clock check gives the largest insertion delay, and the sign-off figure
-is the mean latency. The memory clock pins are reached at 208.5 ps to
-220.3 ps. Their load comes from the typical memory model, so those
+is the mean latency. The memory clock pins are reached at 208.2 ps to
+213.4 ps. Their load comes from the typical memory model, so those
 arrivals are estimates.
 
 pclk enters on the west edge with the APB pins and drives only the bridge
@@ -305,18 +331,17 @@ and scan_en is buffered as a tree from its pin in the lower west edge.
 =========
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and
-the memories derated by 10%. The results of the sign-off run r11 are
-listed below.
+the memories derated by 10%. The results of the sign-off timing of run
+r16 are listed below.
 
 =====================  ========  ===============================================
 Check                  Slack     Tightest paths
 =====================  ========  ===============================================
-Setup, SS              +19.8 ps  slot coefficient register to the first
-                                 multiply stage of its lanes, power sum of the
-                                 energy detector
-Hold, FF               +8.8 ps   scan path between two holding registers of
-                                 the served-stream reader
-Hold, SS               +15.8 ps  scan path into a window ring entry
+Setup, SS              +23.6 ps  first multiply stage to the product
+                                 register of a lane in slot 1
+Hold, FF               +8.7 ps   scan path from the sequencer's read data
+                                 register into a Gold register of ingest
+Hold, SS               +27.1 ps  the same scan path
 =====================  ========  ===============================================
 
 The memories have only a typical view, which stands in at SS and FF. Every
@@ -388,9 +413,36 @@ against a neighbour that adds no delay. The memories need 50 ps of hold on
 every input at every corner, on about 630 inputs (73 for each pilot buffer,
 74 for each estimate buffer and 42 for the coefficient table).
 
-About 5,800 hold buffers were inserted in run r10, 4,764 after the clock
-tree and 1,010 at global routing. The hold slack in run r11 is +8.8 ps at
-FF, 1.2 ps under the repair target.
+Most hold buffers of the first ten-lane layout (5,774 in run r10) sat on
+scan shift paths, where a chain stitched by place alone hops between
+branches of the clock tree that lie up to 37 ps apart. Once the tree is
+built, each chain is therefore ordered again leaf net by leaf net, in the
+order of a walk of the tree, keeping its flops and its two ends. 9,724 of
+the 10,650 shift hops then stay on one leaf buffer, and the hold buffers on
+scan inputs fall from 3,483 to 144 (run r16). The hold buffers left are
+listed below by path, each counted at the loads its chain ends on.
+
+The hold buffers of run r16 are listed below by mode and path.
+
+==========  ===================================  =======
+Mode        Path                                 Buffers
+==========  ===================================  =======
+functional  input port to register               1,361
+functional  register to logic                    650
+functional  logic to register                    359
+functional  logic to memory input                206
+shift       register to scan input               144
+shift       input port to scan input             17
+other                                            11
+Total                                            2,748
+==========  ===================================  =======
+
+The input ports need most of them, because every port budget leaves a
+minimum delay of 0. The hold slack at FF is +8.7 ps in run r16, on a shift
+hop from the sequencer's read data register into the first Gold register
+of ingest, whose clock comes 23.7 ps later through a clock gate. The flow
+repairs to 10 ps on its own estimates, and the sign-off extraction takes
+about 1.3 ps from the tightest paths.
 
 8. Power grid and IR drop
 =========================
@@ -472,3 +524,57 @@ The IR analysis draws 71.6 mW, so 102.3 mA on each net, or on average
 0.85 mA per VDD feed and 0.77 mA per VSS feed. At 48.6 mW, with the
 memories counted once, the means are 0.57 mA and 0.53 mA. The current of
 the most heavily loaded feed is not yet measured.
+
+9. Spare cells and ECO
+======================
+
+9.1 Spare cells
+---------------
+
+The block takes metal-only fixes after release, so it carries spare cells:
+456 of them, 1.0% of the 45,644 placed logic cells, in 38 clusters of
+twelve. Each cluster holds the gates that a fix usually needs and one scan
+flop, as listed below.
+
+=====================  ======  ==========================================
+Cell                   Count   Use in a fix
+=====================  ======  ==========================================
+INVx2                  2       inversion, small buffer
+BUFx4                  1       buffer, hold or drive
+NAND2x1, NOR2x1        2 each  gating, any function with the inverters
+AOI21x1, OAI21x1       1 each  enable and select terms
+AO22x1                 1       two-input select
+XOR2x1                 1       parity, compare
+SDFHx1                 1       a register or a pipeline stage
+=====================  ======  ==========================================
+
+The clusters are created after global placement and legalised with the
+logic. The core is cut into tiles of about 24 um, each tile gets its share
+of the 38 clusters by its count of logic cells, and a tile with several
+clusters is cut into parts of equal count. The clusters therefore follow
+the logic (lane slots and window rings, output stage, ingest and detector)
+at a mean pitch of 23.6 um, so that a fix anywhere finds a full cluster
+within about 12 um. Every gate input and the flop's data, scan input and
+scan enable sit on two tie-low cells in the cluster. The gates and ties
+are dont_touch, so the repairs leave them alone. The flop is clocked from
+clk and is left free, because the tree builder must connect it. The
+floorplan check counts the clusters and their cells, checks each cell's
+master, and fails when an input other than the flop's clock is off a tie
+net.
+
+9.2 ECO stage
+-------------
+
+The flow ends in an ECO stage on the routed database. The routed layout is
+extracted by the sign-off command, and the stage times it with those SS
+and FF parasitics. It applies the netlist edits listed in eco/edits.txt,
+each a new net or a pin connected or left open, repairs setup where it
+fails and hold where it fails (to the flow's hold margin of 10 ps), and
+routes again only the nets whose pins changed. Its report lists every cell
+added, removed, resized or moved and every net routed again. The final
+report, GDS, netlist, SPEF and views are written from its database.
+
+In run r16 nothing fails at the sign-off parasitics (setup +23.6 ps, hold
++8.7 ps) and the edit list is empty, so the routed database passes through
+unchanged. A trial edit of three nets on the spares of cluster 0 was
+applied and routed in 25 s.
