@@ -25,6 +25,7 @@ r11   89bdb09     sign-off      +19.8   0      +8.8    4         0      8,251   
 r12   7339a18     sign-off      +19.8   0      +8.8    4         0      8,251     r12_recorded_signoff.rst
 r13   35e0bfa     clean build   +19.8   0      +8.8    4         0      8,251     r13_clean_checkout.rst
 r14   24d5fc1     bench         ..      ..     ..      ..        ..     ..        r14_mutant_survivors.rst
+r16   828227e     timing        +23.6   0      +8.7    ..        ..     8,129     r16_spares_scan_order_eco.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
