@@ -194,13 +194,21 @@ include tools/views.mk
 
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
+VIEW_FILES   := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
 VIEW_SDC     := $(VIEWS)/$(DESIGN)_views.sdc
 PAIR         := $(BUILD)/pair
 PAIR_INPUTS  := tests/pair/itria_pair.v tests/pair/itria_pair.sdc tests/pair/pair_timing.tcl
 
-.PHONY: views check-abutment check-pair
+# make handoff-views renews the committed views from the routed block.
+HANDOFF := views
 
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+.PHONY: views handoff-views check-abutment check-pair
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+handoff-views: views
+	mkdir -p $(HANDOFF)
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(HANDOFF)/
 
 # The views are written without driving cells, because the one on the clock
 # port would enter every arc.
@@ -211,7 +219,7 @@ $(VIEW_SDC): $(FUNC_SDC)
 $(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/views/abstract.tcl
 	$(call write_abstract,$@)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC) flow/views/timing_model.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC) flow/views/timing_model.tcl $(VIEW_TIMER_SETTINGS)
 	$(call write_timing_view,$*,$(VIEW_SDC),$@)
 
 # ============================================================================

@@ -26,6 +26,11 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The layout tool's own timer settings, which bring it to the sign-off timing
+if {[info exists ::env(VIEW_TIMER_SETTINGS)]} {
+    source $::env(VIEW_TIMER_SETTINGS)
+}
+
 # ============================================================================
 # Extracted model
 # ============================================================================
@@ -160,6 +165,7 @@ proc timing_group {name related capacitance side} {
 
 # Output timing groups replaced, the rest kept as extracted
 set out [open $::env(VIEW_LIBERTY) w]
+puts $out "/* Written by make handoff-views from the routed block; do not edit. */"
 set pin ""
 set skipping 0
 foreach line $lines {
