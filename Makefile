@@ -199,7 +199,9 @@ VIEW_SDC     := $(VIEWS)/$(DESIGN)_views.sdc
 PAIR         := $(BUILD)/pair
 PAIR_INPUTS  := tests/pair/itria_pair.v tests/pair/itria_pair.sdc tests/pair/pair_timing.tcl
 
-# make handoff-views renews the committed views from the routed block.
+# The abstract and Liberty views are committed in views/, and the abutment
+# and pair checks read them there. make handoff-views renews them from the
+# routed block, and the sign-off rebuilt check fails while they differ.
 HANDOFF := views
 
 .PHONY: views handoff-views check-abutment check-pair
@@ -226,7 +228,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC) flow/views/timing_m
 # Abutment and boundary timing of two instances
 # ============================================================================
 
-check-abutment: $(VIEWS)/$(DESIGN).lef tests/pair/check_abutment.py tests/pair/place_pair.tcl
+check-abutment: $(HANDOFF)/$(DESIGN).lef tests/pair/check_abutment.py tests/pair/place_pair.tcl
 	python3 tests/pair/check_abutment.py $<
 	$(call place_pair,$<,$(PAIR)/itria_pair.def)
 
@@ -237,7 +239,7 @@ $(PAIR)/itria_pair.spef: $(FINAL)/$(DESIGN).def tests/pair/itria_pair.v tests/pa
 $(PAIR)/flat_%.txt: $(PAIR)/itria_pair.spef $(PAIR_INPUTS)
 	$(call time_pair,flat,$*,$@,PAIR_NETLIST=$(FINAL)/$(DESIGN).v PAIR_SPEF=$<)
 
-$(PAIR)/model_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(PAIR)/flat_%.txt $(PAIR_INPUTS)
+$(PAIR)/model_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(PAIR)/flat_%.txt $(PAIR_INPUTS)
 	$(call time_pair,model,$*,$@,PAIR_MODEL=$< PAIR_REFERENCE=$(PAIR)/flat_$*.txt)
 
 check-pair: $(foreach corner,$(VIEW_CORNERS),$(PAIR)/flat_$(corner).txt $(PAIR)/model_$(corner).txt) \

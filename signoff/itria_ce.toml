@@ -61,6 +61,15 @@ scheme = "qualified"
 from   = ["u_seq.ack_rdata", "u_seq.ack_error"]
 reason = "acknowledge fields held in clk while the acknowledge is high, taken in pclk after its synchroniser"
 
+# Committed hand-off views
+[[rebuilt]]
+committed = "views/itria_ce.lef"
+built     = "build/itria_ce/views/itria_ce.lef"
+
+[[rebuilt]]
+committed = "views/itria_ce_*.lib"
+built     = "build/itria_ce/views/itria_ce_*.lib"
+
 # Netlist structure
 [[allow]]
 what   = "constant_output"
@@ -165,37 +174,13 @@ needs   = [
 
 [[fault]]
 name    = "llr_pin_offset"
-build   = '''perl -0pi -e 's/(PIN llr_out_data\[0\]\n.*?RECT\s+)([\d.]+)(\s+\S+\s+)([\d.]+)/$1 . ($2 + 0.144) . $3 . ($4 + 0.144)/se or die "no llr_out_data[0]\n"' build/itria_ce/views/itria_ce.lef'''
+build   = '''perl -0pi -e 's/(PIN llr_out_data\[0\]\n.*?RECT\s+)([\d.]+)(\s+\S+\s+)([\d.]+)/$1 . ($2 + 0.144) . $3 . ($4 + 0.144)/se or die "no llr_out_data[0]\n"' views/itria_ce.lef'''
 command = "make check-abutment THREADS=4"
 says    = "llr_out_data[0] spans x"
-needs   = [
-    "build/itria_ce/synth/itria_ce.v",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
-    "build/itria_ce/place.def",
-    "build/itria_ce/place.v",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/4_cts.odb",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/5_route.odb",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.odb",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.def",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
-    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
-    "build/itria_ce/final/itria_ce.def",
-    "build/itria_ce/final/itria_ce.gds",
-    "build/itria_ce/final/itria_ce.spef",
-    "build/itria_ce/final/itria_ce.v",
-    "build/itria_ce/final.png",
-    "build/itria_ce/views/itria_ce_ss.lib",
-    "build/itria_ce/views/itria_ce_tt.lib",
-    "build/itria_ce/views/itria_ce_ff.lib",
-    "build/itria_ce/pair/itria_pair.spef",
-]
 
 [[fault]]
 name    = "late_view_setup"
-build   = "python3 tests/faults/late_setup_arc.py build/itria_ce/views/itria_ce_ss.lib 'llr_in_data[0]' 30"
+build   = "python3 tests/faults/late_setup_arc.py views/itria_ce_ss.lib 'llr_in_data[0]' 30"
 command = "make check-pair THREADS=4"
 says    = "llr_in_data[0] setup slack"
 needs   = [
@@ -217,8 +202,5 @@ needs   = [
     "build/itria_ce/final/itria_ce.spef",
     "build/itria_ce/final/itria_ce.v",
     "build/itria_ce/final.png",
-    "build/itria_ce/views/itria_ce_ss.lib",
-    "build/itria_ce/views/itria_ce_tt.lib",
-    "build/itria_ce/views/itria_ce_ff.lib",
     "build/itria_ce/pair/itria_pair.spef",
 ]
