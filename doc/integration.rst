@@ -9,10 +9,10 @@ LDPC decoder passes through each of them in two register stages. Pilots
 and APB enter on the west edge, estimates leave on the east edge, and the
 LLR bus enters on the north edge and leaves on the south edge.
 
-The figures below are those of the ten-lane layout (run r10) and of the
-sign-off run on it (r11), unless they are marked as estimates or as not
-yet measured. The outline is derived in the floorplan and clocking
-description, section 1.3.
+The figures below are those of the ten-lane layout (run r10), of the sign-
+off run on it (r11) and of its views (r14), unless they are marked as
+estimates or as not yet measured. The outline is derived in the floorplan
+and clocking description, section 1.3.
 
 1. Block
 ========
@@ -54,13 +54,13 @@ llr_in_tag[j]          llr_out_tag[j]       43.260 + 0.144 j
 llr_in_valid           llr_out_valid        44.412
 =====================  ===================  =========================
 
-Each south pin of the north instance therefore touches the north pin of
-the same bit in the instance below, with no routing between them. The
-demapper above the top instance and the decoder below the bottom one must
-bring their LLR pins to the same x and layer, or route to them. In the
-layout as built every south pin matches its north partner in offset and
-layer, and two instances placed by abutment touch on all 265 pins (run
-r11).
+Each south pin of the north instance therefore touches the north pin of the
+same bit in the instance below, with no routing between them. The demapper
+above the top instance and the decoder below the bottom one must bring
+their LLR pins to the same x and layer, or route to them. In the layout as
+built every south pin matches its north partner in offset and layer, and
+two instances placed by abutment from the abstract in views/ touch on all
+265 pins (run r14).
 
 3. Clocks, resets and scan
 ==========================
@@ -85,12 +85,12 @@ scan_in, scan_out   12 chains, 0 to 10 clocked by clk and 11 by pclk, on the low
 
 The chip's clock tree reaches the clk pin of every instance. The block's
 insertion delay, from the clk pin to its registers, is contained in the
-Liberty views. In run r11 its mean is 224 ps at SS, against a limit of
-350 ps. The chip tree must clock each instance pin that much earlier than
-its own registers, so that the mean arrival at the port registers of
-ITRIA-CE matches that of the demapper, the decoder and the other
-neighbours. The port registers of the block lie within 10.2 ps of that
-mean (target 30 ps).
+Liberty views (section 7). In run r11 its mean is 224 ps at SS, against a
+limit of 350 ps. The chip tree must clock each instance pin that much
+earlier than its own registers, so that the mean arrival at the port
+registers of ITRIA-CE matches that of the demapper, the decoder and the
+other neighbours. The port registers of the block lie within 10.2 ps of
+that mean (target 30 ps).
 
 The core reset acts on clk as stated in the specification, section 4.1.
 pil_ready and the estimate valids go low on the first clk edge at which the
@@ -180,29 +180,72 @@ below the chip's tree.
 7. Views
 ========
 
-The hand-off views are listed below. Every timing figure through a memory,
-in these notes and in the views, rests on the typical-only memory model and
-is an estimate.
+The hand-off views are listed below. The LEF abstract and the Liberty
+views are kept in ``views/`` and renewed from the routed block by
+``make handoff-views``. The other views are built in ``build/itria_ce``
+and are not kept in the repository. Every timing figure through a memory,
+in these notes and in the views, rests on the typical-only memory model
+and is an estimate.
 
 =========  ======================================================================  ================
 View       Content                                                                 Status
 =========  ======================================================================  ================
 GDS        the finished layout, with cells and memories merged                     built from r10
-LEF        abstract with pins on M4 and M5, supply pins on M7, obstruction of      built from r10
-           M1 to M7
-Liberty    one view at each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF    built from r10
+LEF        ``views/itria_ce.lef``: every pin at its routed place and layer (M4 on  views/, r14
+           the west and east edges, M5 on the north and south edges), VDD and VSS
+           on the M7 straps of section 4, obstruction of M1 to M7 over the die,
+           M8 and M9 free
+Liberty    ``views/itria_ce_ss.lib``, ``itria_ce_tt.lib`` and                      views/, r14
+           ``itria_ce_ff.lib``, at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
            (0.77 V, 0 C)
 Netlist    routed Verilog netlist with scan chains and clock tree                  built from r10
 SPEF       parasitics extracted from the routed layout                             built from r10
 SDC        constraints of the functional and shift modes, with the port budgets    built from r10
 =========  ======================================================================  ================
 
+Each abstract pin matches the routed DEF in place and layer, and each of
+the 253 M8 feed points of section 4 lies on an M7 strap of its net.
+
+The Liberty views describe functional mode, with ``scan_en`` and
+``scan_mode`` held at 0. The chip must set both pins to 0 in any timing
+with the views, and time scan shift across the block from the netlist and
+SPEF. Each view gives clk and pclk with their insertion, minimum period
+and pulse width, a setup and a hold arc on each input, early and late
+clock-to-output arcs on each output, the capacitance and maximum
+transition of each pin, and the maximum load of each output. The pins in
+the table below have fewer arcs.
+
+==========================  ===============  ==========================================
+Pin                         Arcs             Reason
+==========================  ===============  ==========================================
+scan_en, scan_mode          none             held at 0 in functional mode
+rst_n, presetn              setup only       asynchronous, with no hold relation to a
+                                             clock (section 3)
+apb_paddr[1:0],             none             not read, because accesses are word
+apb_pwdata[31]                               aligned and no register has bit 31
+apb_prdata[31]              none             constant 0
+==========================  ===============  ==========================================
+
+The insertion is given from the clock pin to the earliest and the latest
+clock pin of a register or memory, with the sign-off derates. Its values
+for a rising edge with no slew at the pin are listed below.
+
+======  ==================  ==================  ==================  ==================
+Corner  clk earliest (ps)   clk latest (ps)     pclk earliest (ps)  pclk latest (ps)
+======  ==================  ==================  ==================  ==================
+SS      168.85              234.51              55.80               72.04
+TT      126.45              174.96              42.15               53.98
+FF      101.81              143.96              33.99               43.63
+======  ==================  ==================  ==================  ==================
+
 Each Liberty view is written in a session with its corner alone, from
 constraints with no driving cell on the clock port, and holds the sign-off
-derates inside the block. Output arcs take the late clock, setup arcs the
-early clock, and hold arcs the reverse. Cells and wires are derated by 5%,
-and the memories by 10% because they have only a typical view. The chip
-must therefore time the view instances with no further derate.
+derates inside the block. The block is timed there with the inputs of a
+gate switching one at a time, as the sign-off timing does. Output arcs
+take the late clock, setup arcs the early clock, and hold arcs the
+reverse. Cells and wires are derated by 5%, and the memories by 10%
+because they have only a typical view. The chip must therefore time the
+view instances with no further derate.
 
 8. Pair timing
 ==============
@@ -218,26 +261,42 @@ also checks setup at SS and hold at FF on the link itself. The clock port
 of the pair feeds both instances with no wire and no driving cell, which is
 the condition the views were written under.
 
-The results of run r11 are listed below (1,795 setup and 1,791 hold
+The results of run r14 are listed below (1,795 setup and 1,791 hold
 boundary pins at each corner).
 
 ======  ======  ===========================  ==========================
 Corner  Check   Worst view minus flat (ps)   Worst LLR link slack (ps)
 ======  ======  ===========================  ==========================
 SS      setup   -6.67                        499.5
-SS      hold    -9.90                        126.2
+SS      hold    +8.46                        126.2
 TT      setup   -6.23                        580.8
 TT      hold    +7.22                        88.1
 FF      setup   -5.34                        624.3
 FF      hold    +6.04                        66.4
 ======  ======  ===========================  ==========================
 
-The largest difference, for hold at SS on apb_penable of u_north, is within
-the 10 ps allowed by only 0.1 ps. The other worst differences are on
-scan_in[6] of u_north. On each instance apb_paddr[1:0], apb_prdata[31],
-apb_pwdata[31], scan_en and scan_mode are untimed in both timings, so they
-are not compared.
+Every worst difference is on scan_in[6] of u_north. The worst difference
+of each port group at SS is given below.
 
-The clock-to-output arcs of the views are measured on the derated block,
-since the router's own model leaves the derate out of them. Output slews
-were measured at zero clock slew only.
+=====================  ==========  =========
+Ports                  Setup (ps)  Hold (ps)
+=====================  ==========  =========
+llr_in_*, llr_out_*    -0.21       +0.45
+pil_*                  -0.09       +0.42
+est_*                  -0.52       +1.45
+apb_*                  -0.18       +0.39
+scan_in, scan_out      -6.67       +8.46
+rst_n, presetn         +0.09       none
+=====================  ==========  =========
+
+The scan inputs differ most because their nets run from the pin to a
+buffer deep in the block, with 6 to 20 fF on the pin. The view gives that
+net as a pin capacitance, so the driver outside sees it as one lumped
+load, while the wire's own delay is taken into the arcs. The difference
+grows with the pin capacitance, to 8.46 ps on scan_in[6] (19.6 fF). On
+each instance apb_paddr[1:0], apb_prdata[31], apb_pwdata[31], scan_en and
+scan_mode are untimed in both timings, so they are not compared.
+
+The clock-to-output arcs and the insertion of the views are measured on
+the derated block, since the router's own model leaves the derate out of
+them. Output slews were measured at zero clock slew only.
