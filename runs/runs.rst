@@ -24,6 +24,7 @@ r10   89bdb09     route         +8.7    0      +10.0   4         0      8,251   
 r11   89bdb09     sign-off      +19.8   0      +8.8    4         0      8,251     r11_ten_lane_signoff.rst
 r12   7339a18     sign-off      +19.8   0      +8.8    4         0      8,251     r12_recorded_signoff.rst
 r13   35e0bfa     clean build   +19.8   0      +8.8    4         0      8,251     r13_clean_checkout.rst
+r14   c285c0c     views, pair   ..      ..     ..      ..        ..     ..        r14_views_and_pair.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
