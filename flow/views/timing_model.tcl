@@ -126,7 +126,7 @@ measure_outputs $scan_ports
 # ============================================================================
 
 # write_timing_model gives the insertion at the clock pins without the
-# derates (10 ps under the late latency of clk at SS), although every arc
+# derates (11 ps under the late latency of clk at SS), although every arc
 # of the view holds them. The earliest and latest clock pins of registers
 # and memories are measured on the derated block instead, over the clock
 # slews of the extracted tables.
