@@ -327,8 +327,10 @@ with the loads of the typical view.
 ========
 
 The hand-off views and the make target that rebuilds each are listed
-below. The files are written under build/itria_ce, apart from the feed
-points and the picture, which are committed. make signoff builds every
+below. The files are written under build/itria_ce. The LEF abstract and
+the Liberty views are also kept in ``views/``, where ``make handoff-views``
+renews them from the routed block and every sign-off run compares them
+with the ones just built. The feed points and the picture are committed. make signoff builds every
 view from a clean checkout, checks the feed points against the routed
 grid, and then runs the sign-off command and every own check (run r13, 54
 minutes on 8 threads).
@@ -341,30 +343,61 @@ GDS                 make finish            final/itria_ce.gds                   
 Routed netlist      make finish            final/itria_ce.v                      r10 layout, again in r13
 SPEF                make finish            final/itria_ce.spef                   r10 layout, again in r13
 Routed SDC          make finish            final/itria_ce.sdc                    r10 layout, again in r13
-LEF abstract        make views             views/itria_ce.lef                    r10 layout, again in r12
-Liberty             make views             views/itria_ce_ss.lib, _tt, _ff       r10 layout, again in r12
+LEF abstract        make handoff-views     views/itria_ce.lef                    r10 layout, r15
+Liberty             make handoff-views     views/itria_ce_ss.lib, _tt, _ff       r10 layout, r15
 Pair DEF and SPEF   make check-abutment,   pair/itria_pair.def,                  r11, again in r13
                     make check-pair        pair/itria_pair.spef
 Feed points         make feeds             sign-off configuration                r10 layout
 Unit picture        make units-picture     picture at the top of the README      r10 layout
 ==================  =====================  ====================================  ===========================
 
-The Liberty views are at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-(0.77 V, 0 C). Each is written in a session with its corner alone, from
-constraints with no driving cell on the clock port, and holds the sign-off
-derates inside the block. Output arcs take the late clock, setup arcs the
-early clock, and hold arcs the reverse. Cells and wires are derated by 5%,
-and the memories by 10% because they have only a typical view. The chip
-must therefore time the view instances with no further derate. Output
-slews were measured at zero clock slew only.
+Each abstract pin matches the routed DEF in place and layer, and each of
+the 253 M8 feed points of section 2 lies on an M7 strap of its net.
 
-The constraints of the functional and shift modes find the register at
-the mean clock arrival with a Tcl procedure of the sign-off command
-(at_mean_arrival). The routed SDC names those registers directly, so it
-runs without the sign-off command, but it holds the functional mode only.
+The Liberty views describe functional mode, with ``scan_en`` and
+``scan_mode`` held at 0. The chip must set both pins to 0 in any timing
+with the views, and time scan shift across the block from the netlist and
+SPEF. Each view gives clk and pclk with their insertion, minimum period
+and pulse width, a setup and a hold arc on each input, early and late
+clock-to-output arcs on each output, the capacitance and maximum
+transition of each pin, and the maximum load of each output. The pins in
+the table below have fewer arcs.
+
+==========================  ===============  ==========================================
+Pin                         Arcs             Reason
+==========================  ===============  ==========================================
+scan_en, scan_mode          none             held at 0 in functional mode
+rst_n, presetn              setup only       asynchronous, with no hold relation to a
+                                             clock (section 4)
+apb_paddr[1:0],             none             not read, because accesses are word
+apb_pwdata[31]                               aligned and no register has bit 31
+apb_prdata[31]              none             constant 0
+==========================  ===============  ==========================================
+
+The insertion is given from the clock pin to the earliest and the latest
+clock pin of a register or memory, with the sign-off derates. Its values
+for a rising edge with no slew at the pin are listed below.
+
+======  ==================  ==================  ==================  ==================
+Corner  clk earliest (ps)   clk latest (ps)     pclk earliest (ps)  pclk latest (ps)
+======  ==================  ==================  ==================  ==================
+SS      168.85              234.51              55.80               72.04
+TT      126.45              174.96              42.15               53.98
+FF      101.81              143.96              33.99               43.63
+======  ==================  ==================  ==================  ==================
+
+Each Liberty view is written in a session with its corner alone, from
+constraints with no driving cell on the clock port, and holds the sign-off
+derates inside the block. The block is timed there with the inputs of a
+gate switching one at a time, as the sign-off timing does. Output arcs
+take the late clock, setup arcs the early clock, and hold arcs the
+reverse. Cells and wires are derated by 5%, and the memories by 10%
+because they have only a typical view. The chip must therefore time the
+view instances with no further derate.
 
 10. Pair timing
 ===============
+
 
 The views are checked against the layout on itria_pair, two instances
 abutted as u_north over u_south. The pair is timed twice at each of the
@@ -377,22 +410,42 @@ also checks setup at SS and hold at FF on the link itself. The clock port
 of the pair feeds both instances with no wire and no driving cell, which is
 the condition the views were written under.
 
-The results of run r11 are listed below (1,795 setup and 1,791 hold
-boundary pins at each corner). The check passed again in run r13.
+The results of run r15 are listed below (1,795 setup and 1,791 hold
+boundary pins at each corner).
 
 ======  ======  ===========================  ==========================
 Corner  Check   Worst view minus flat (ps)   Worst LLR link slack (ps)
 ======  ======  ===========================  ==========================
 SS      setup   -6.67                        499.5
-SS      hold    -9.90                        126.2
+SS      hold    +8.46                        126.2
 TT      setup   -6.23                        580.8
 TT      hold    +7.22                        88.1
 FF      setup   -5.34                        624.3
 FF      hold    +6.04                        66.4
 ======  ======  ===========================  ==========================
 
-The largest difference, for hold at SS on apb_penable of u_north, is within
-the 10 ps allowed by only 0.1 ps. The other worst differences are on
-scan_in[6] of u_north. On each instance apb_paddr[1:0], apb_prdata[31],
-apb_pwdata[31], scan_en and scan_mode are untimed in both timings, so they
-are not compared.
+Every worst difference is on scan_in[6] of u_north. The worst difference
+of each port group at SS is given below.
+
+=====================  ==========  =========
+Ports                  Setup (ps)  Hold (ps)
+=====================  ==========  =========
+llr_in_*, llr_out_*    -0.21       +0.45
+pil_*                  -0.09       +0.42
+est_*                  -0.52       +1.45
+apb_*                  -0.18       +0.39
+scan_in, scan_out      -6.67       +8.46
+rst_n, presetn         +0.09       none
+=====================  ==========  =========
+
+The scan inputs differ most because their nets run from the pin to a
+buffer deep in the block, with 6 to 20 fF on the pin. The view gives that
+net as a pin capacitance, so the driver outside sees it as one lumped
+load, while the wire's own delay is taken into the arcs. The difference
+grows with the pin capacitance, to 8.46 ps on scan_in[6] (19.6 fF). On
+each instance apb_paddr[1:0], apb_prdata[31], apb_pwdata[31], scan_en and
+scan_mode are untimed in both timings, so they are not compared.
+
+The clock-to-output arcs and the insertion of the views are measured on
+the derated block, since the router's own model leaves the derate out of
+them. Output slews were measured at zero clock slew only.
