@@ -27,16 +27,20 @@ corner_lib_files = $(call flow_variable,$(VIEW_LIBRARY_LIST_$(1))) $(call flow_v
 # $(1) LEF
 define write_abstract
 	mkdir -p $(dir $(1))
-	VIEW_LEF=$(abspath $(1)) $(call run_layout_script,flow/views/abstract.tcl,views_lef)
+	VIEW_LEF=$(abspath $(1)) $(call run_final_script,flow/views/abstract.tcl,views_lef)
 	test -s $(1)
 endef
+
+# Timer settings that bring the layout tool's timing of the block to the
+# sign-off timer's before the model is written.
+VIEW_TIMER_SETTINGS := tools/view_timer.tcl
 
 # $(1) corner, $(2) constraints, $(3) Liberty
 define write_timing_view
 	mkdir -p $(dir $(3))
 	VIEW_CORNER=$(1) VIEW_SDC=$(abspath $(2)) VIEW_LIBERTY=$(abspath $(3)) \
-	VIEW_LIB_FILES="$(call corner_lib_files,$(1))" \
-	    $(call run_layout_script,flow/views/timing_model.tcl,views_$(1))
+	VIEW_LIB_FILES="$(call corner_lib_files,$(1))" VIEW_TIMER_SETTINGS=$(CURDIR)/$(VIEW_TIMER_SETTINGS) \
+	    $(call run_final_script,flow/views/timing_model.tcl,views_$(1))
 	test -s $(3)
 endef
 
