@@ -276,13 +276,23 @@ include tools/views.mk
 
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
+VIEW_FILES   := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
 VIEW_SDC     := $(VIEWS)/$(DESIGN)_views.sdc
 PAIR         := $(BUILD)/pair
 PAIR_INPUTS  := tests/pair/itria_pair.v tests/pair/itria_pair.sdc tests/pair/pair_timing.tcl
 
-.PHONY: views check-abutment check-pair
+# The abstract and Liberty views are committed in views/, and the abutment
+# and pair checks read them there. make handoff-views renews them from the
+# routed block, and the sign-off rebuilt check fails while they differ.
+HANDOFF := views
 
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+.PHONY: views handoff-views check-abutment check-pair
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+handoff-views: views
+	mkdir -p $(HANDOFF)
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(HANDOFF)/
 
 # The views are written without driving cells, because the one on the clock
 # port would enter every arc.
@@ -290,17 +300,17 @@ $(VIEW_SDC): $(FUNC_SDC)
 	mkdir -p $(VIEWS)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/views/abstract.tcl
+$(VIEWS)/$(DESIGN).lef: $(ECO_RESULTS)/6_final.def flow/views/abstract.tcl
 	$(call write_abstract,$@)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def $(VIEW_SDC) flow/views/timing_model.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(ECO_RESULTS)/6_final.def $(VIEW_SDC) flow/views/timing_model.tcl $(VIEW_TIMER_SETTINGS)
 	$(call write_timing_view,$*,$(VIEW_SDC),$@)
 
 # ============================================================================
 # Abutment and boundary timing of two instances
 # ============================================================================
 
-check-abutment: $(VIEWS)/$(DESIGN).lef tests/pair/check_abutment.py tests/pair/place_pair.tcl
+check-abutment: $(HANDOFF)/$(DESIGN).lef tests/pair/check_abutment.py tests/pair/place_pair.tcl
 	python3 tests/pair/check_abutment.py $<
 	$(call place_pair,$<,$(PAIR)/itria_pair.def)
 
@@ -311,7 +321,7 @@ $(PAIR)/itria_pair.spef: $(FINAL)/$(DESIGN).def tests/pair/itria_pair.v tests/pa
 $(PAIR)/flat_%.txt: $(PAIR)/itria_pair.spef $(PAIR_INPUTS)
 	$(call time_pair,flat,$*,$@,PAIR_NETLIST=$(FINAL)/$(DESIGN).v PAIR_SPEF=$<)
 
-$(PAIR)/model_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(PAIR)/flat_%.txt $(PAIR_INPUTS)
+$(PAIR)/model_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(PAIR)/flat_%.txt $(PAIR_INPUTS)
 	$(call time_pair,model,$*,$@,PAIR_MODEL=$< PAIR_REFERENCE=$(PAIR)/flat_$*.txt)
 
 check-pair: $(foreach corner,$(VIEW_CORNERS),$(PAIR)/flat_$(corner).txt $(PAIR)/model_$(corner).txt) \

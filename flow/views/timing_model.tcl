@@ -26,6 +26,11 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The layout tool's own timer settings, which bring it to the sign-off timing
+if {[info exists ::env(VIEW_TIMER_SETTINGS)]} {
+    source $::env(VIEW_TIMER_SETTINGS)
+}
+
 # ============================================================================
 # Extracted model
 # ============================================================================
@@ -41,6 +46,9 @@ close $in
 set outputs {}
 set pin ""
 foreach line $lines {
+    if {[string match {/\* generated-by:*} $line]} {
+        continue
+    }
     if {[regexp {^    pin\("(.*)"\) \{$} $line -> name]} {
         set pin $name
         set output 0
@@ -117,6 +125,67 @@ measure_outputs $other_ports
 measure_outputs $scan_ports
 
 # ============================================================================
+# Clock insertion by measurement
+# ============================================================================
+
+# write_timing_model gives the insertion at the clock pins without the
+# derates (11 ps under the late latency of clk at SS), although every arc
+# of the view holds them. The earliest and latest clock pins of registers
+# and memories are measured on the derated block instead, over the clock
+# slews of the extracted tables.
+set clock_ports {clk pclk}
+
+set templates {}
+set template ""
+set clock_pin ""
+set tree_templates {}
+foreach line $lines {
+    if {[regexp {^  lu_table_template\((\w+)\) \{$} $line -> name]} {
+        set template $name
+    } elseif {$template ne "" && [regexp {^    index_1\("(.*)"\);$} $line -> index]} {
+        dict set templates $template [split $index ,]
+        set template ""
+    } elseif {[regexp {^    pin\("(.*)"\) \{$} $line -> name]} {
+        set clock_pin [expr {$name in $clock_ports ? $name : ""}]
+    } elseif {$clock_pin ne "" && [regexp {^        cell_rise\((\w+)\) \{$} $line -> name]} {
+        dict set tree_templates $clock_pin $name
+    }
+}
+
+proc clock_latency {clock} {
+    with_output_to_variable text [list report_clock_latency -clocks $clock -digits 4]
+    set latency {}
+    set edge ""
+    foreach line [split $text \n] {
+        if {[regexp {^(rise|fall) -> } $line -> edge]} {
+            continue
+        }
+        if {$edge ne "" && [regexp {^ *([-0-9.]+) +([-0-9.]+) latency$} $line -> early late]} {
+            dict set latency $edge [list $early $late]
+        }
+    }
+    if {[dict size $latency] != 2} {
+        error "views: no rise and fall latency of $clock"
+    }
+    return $latency
+}
+
+set insertions {}
+foreach clock $clock_ports {
+    if {![dict exists $tree_templates $clock]} {
+        error "views: $clock has no insertion table in $raw_model"
+    }
+    foreach slew [dict get $templates [dict get $tree_templates $clock]] {
+        set_input_transition $slew [get_ports $clock]
+        dict for {edge times} [clock_latency $clock] {
+            lassign $times early late
+            dict lappend insertions $clock,min_clock_tree_path,$edge [format %.2f $early]
+            dict lappend insertions $clock,max_clock_tree_path,$edge [format %.2f $late]
+        }
+    }
+}
+
+# ============================================================================
 # Model with the measured arcs
 # ============================================================================
 
@@ -158,11 +227,32 @@ proc timing_group {name related capacitance side} {
     return $group
 }
 
-# Output timing groups replaced, the rest kept as extracted
+# Output timing groups and insertion values replaced, the rest kept as
+# extracted
 set out [open $::env(VIEW_LIBERTY) w]
+puts $out "/* Written by make handoff-views from the routed block; do not edit. */"
 set pin ""
 set skipping 0
+set clock_pin ""
+set tree ""
+set tree_edge ""
 foreach line $lines {
+    if {[string match {/\* generated-by:*} $line]} {
+        continue
+    }
+    if {[regexp {^    pin\("(.*)"\) \{$} $line -> name]} {
+        set clock_pin [expr {$name in $clock_ports ? $name : ""}]
+        set tree ""
+    } elseif {$clock_pin ne "" && [regexp {^        timing_type : (\w+);$} $line -> type]} {
+        set tree [expr {$type in {min_clock_tree_path max_clock_tree_path} ? $type : ""}]
+    } elseif {$tree ne "" && [regexp {^        cell_(rise|fall)\(\w+\) \{$} $line -> tree_edge]} {
+        puts $out $line
+        continue
+    } elseif {$tree ne "" && $tree_edge ne "" && [regexp {^ *values\(} $line]} {
+        puts $out " values(\"[join [dict get $insertions $clock_pin,$tree,$tree_edge] ,]\");"
+        set tree_edge ""
+        continue
+    }
     if {[regexp {^  cell \(} $line]} {
         puts $out "  lu_table_template(clock_to_output) \{"
         puts $out "    variable_1 : input_net_transition;"
@@ -192,4 +282,4 @@ foreach line $lines {
 }
 close $out
 file delete $raw_model
-puts "views: itria_ce_$corner with [dict size $outputs] measured output pins"
+puts "views: itria_ce_$corner with [dict size $outputs] measured output pins and the insertion of [join $clock_ports { and }]"
