@@ -36,8 +36,8 @@ UNIT_PREFIXES = [
     ("rst_held", "seq"),
 ]
 
-# Cells added by the layout steps, drawn in one neutral colour
-CLOCK_NAMES = re.compile(r"clkbuf_|clkload|scan_en_buffer_")
+# Cells added by the layout steps and the spares, drawn in one neutral colour
+CLOCK_NAMES = re.compile(r"clkbuf_|clkload|scan_en_buffer_|spare_")
 BUFFER_NAMES = re.compile(r"(hold|rebuffer|input|output|load_slew|port_buffer|split|wire)\d+$")
 
 # Cells that synthesis or the repair named by number, placed by their nets
@@ -76,7 +76,7 @@ LEGEND = [
      ("slot2", "Solver slot 2"),
      ("slot3", "Solver slot 3"),
      ("slot4", "Solver slot 4"),
-     ("neutral", "Clock tree, buffers")],
+     ("neutral", "Tree, buffers, spares")],
 ]
 
 MACRO_LABELS = [
