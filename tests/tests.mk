@@ -114,9 +114,12 @@ SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floo
                  check-abutment check-pair check-equivalence
 
 # The faults of the own checks damage the placed DEF and netlist and the
-# views, so those are built before the run.
+# views, so those are built before the run. SIGNOFF_FLAGS takes --record
+# for a closing run and --release for a release.
+SIGNOFF_FLAGS ?=
+
 signoff-run: finish views $(BUILD)/place.def $(PLACED_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(CHECKS)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff
 
 signoff: finish views
 	@mkdir -p $(CHECKS)
