@@ -12,7 +12,12 @@ edge and leaves on the south edge.
 
 The figures below are those of the ten-lane layout built in run r10 and of
 the sign-off runs r11 and r12 on it. The clean build of run r13 gave the
-same layout. Each table names the run that made its figures. Figures that
+same layout. The released layout (run r16) adds spare cells and orders the
+scan chains by clock leaf, and its outline, pins and feed points are the
+same. The views, their clock insertion and the pair timing of sections 9
+and 10 are those of r16, where the power is 72.2 mW as reported and
+49.2 mW with the memories counted once (estimates). Each table names the
+run that made its figures. Figures that
 rest on the typical-only memory models are estimates and are marked as
 such (section 8). The outline is derived in the floorplan and clocking
 description, section 1.3.
@@ -343,8 +348,8 @@ GDS                 make finish            final/itria_ce.gds                   
 Routed netlist      make finish            final/itria_ce.v                      r10 layout, again in r13
 SPEF                make finish            final/itria_ce.spef                   r10 layout, again in r13
 Routed SDC          make finish            final/itria_ce.sdc                    r10 layout, again in r13
-LEF abstract        make handoff-views     views/itria_ce.lef                    r10 layout, r15
-Liberty             make handoff-views     views/itria_ce_ss.lib, _tt, _ff       r10 layout, r15
+LEF abstract        make handoff-views     views/itria_ce.lef                    r16 layout
+Liberty             make handoff-views     views/itria_ce_ss.lib, _tt, _ff       r16 layout
 Pair DEF and SPEF   make check-abutment,   pair/itria_pair.def,                  r11, again in r13
                     make check-pair        pair/itria_pair.spef
 Feed points         make feeds             sign-off configuration                r10 layout
@@ -376,14 +381,15 @@ apb_prdata[31]              none             constant 0
 
 The insertion is given from the clock pin to the earliest and the latest
 clock pin of a register or memory, with the sign-off derates. Its values
-for a rising edge with no slew at the pin are listed below.
+for a rising edge with no slew at the pin are listed below (views of the
+r16 layout).
 
 ======  ==================  ==================  ==================  ==================
 Corner  clk earliest (ps)   clk latest (ps)     pclk earliest (ps)  pclk latest (ps)
 ======  ==================  ==================  ==================  ==================
-SS      168.85              234.51              55.80               72.04
-TT      126.45              174.96              42.15               53.98
-FF      101.81              143.96              33.99               43.63
+SS      171.53              227.89              55.43               72.69
+TT      128.37              171.62              41.29               54.73
+FF      103.59              140.50              33.03               44.44
 ======  ==================  ==================  ==================  ==================
 
 Each Liberty view is written in a session with its corner alone, from
@@ -410,39 +416,40 @@ also checks setup at SS and hold at FF on the link itself. The clock port
 of the pair feeds both instances with no wire and no driving cell, which is
 the condition the views were written under.
 
-The results of run r15 are listed below (1,795 setup and 1,791 hold
-boundary pins at each corner).
+The results on the views of the r16 layout are listed below (1,795 setup
+and 1,791 hold boundary pins at each corner). Run r15 gave the same check
+on the first ten-lane layout, with 8.46 ps on the scan inputs.
 
 ======  ======  ===========================  ==========================
 Corner  Check   Worst view minus flat (ps)   Worst LLR link slack (ps)
 ======  ======  ===========================  ==========================
-SS      setup   -6.67                        499.5
-SS      hold    +8.46                        126.2
-TT      setup   -6.23                        580.8
-TT      hold    +7.22                        88.1
-FF      setup   -5.34                        624.3
-FF      hold    +6.04                        66.4
+SS      setup   -1.87                        456.5
+SS      hold    +3.30                        150.2
+TT      setup   -2.51                        556.8
+TT      hold    +3.13                        98.6
+FF      setup   -2.41                        610.3
+FF      hold    +2.82                        70.3
 ======  ======  ===========================  ==========================
 
-Every worst difference is on scan_in[6] of u_north. The worst difference
+Every worst difference is on scan_in[3] of u_north. The worst difference
 of each port group at SS is given below.
 
 =====================  ==========  =========
 Ports                  Setup (ps)  Hold (ps)
 =====================  ==========  =========
-llr_in_*, llr_out_*    -0.21       +0.45
-pil_*                  -0.09       +0.42
-est_*                  -0.52       +1.45
-apb_*                  -0.18       +0.39
-scan_in, scan_out      -6.67       +8.46
-rst_n, presetn         +0.09       none
+llr_in_*, llr_out_*    -0.25       +0.59
+pil_*                  -0.16       +0.48
+est_*                  -0.66       +1.64
+apb_*                  -0.16       +0.45
+scan_in, scan_out      -1.87       +3.30
+rst_n, presetn         +0.08       none
 =====================  ==========  =========
 
-The scan inputs differ most because their nets run from the pin to a
-buffer deep in the block, with 6 to 20 fF on the pin. The view gives that
-net as a pin capacitance, so the driver outside sees it as one lumped
-load, while the wire's own delay is taken into the arcs. The difference
-grows with the pin capacitance, to 8.46 ps on scan_in[6] (19.6 fF). On
+The scan inputs differ most because their nets run from the pin into the
+block, and the view gives such a net as one pin capacitance that the
+driver outside sees as a lumped load, while the wire's own delay is taken
+into the arcs. With the scan order of the r16 layout, fewer hold buffers
+hang on these nets and the difference fell from 8.46 ps to 3.30 ps. On
 each instance apb_paddr[1:0], apb_prdata[31], apb_pwdata[31], scan_en and
 scan_mode are untimed in both timings, so they are not compared.
 
