@@ -27,6 +27,7 @@ r13   35e0bfa     clean build   +19.8   0      +8.8    4         0      8,251   
 r14   24d5fc1     bench         ..      ..     ..      ..        ..     ..        r14_mutant_survivors.rst
 r15   c285c0c     views, pair   ..      ..     ..      ..        ..     ..        r15_views_and_pair.rst
 r16   828227e     timing        +23.6   0      +8.7    ..        ..     8,129     r16_spares_scan_order_eco.rst
+r17   cefb744     sign-off      +23.6   0      +8.7    4         0      8,129     r17_closing_signoff.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The

@@ -29,35 +29,37 @@ and the flow ends in an ECO stage on the routed database
 (`doc/floorplan.rst`, section 9). The LEF abstract and the Liberty views
 at SS, TT and FF are kept in `views/`.
 
-The layout of run r16 (commit 828227e's flow) passes every check of the
-sign-off command's timing and layout groups and every own check run on
-it. The last whole sign-off (r12, on the first ten-lane layout) ended
-SIGNOFF OPEN on the mutant draw alone, so the block is **not signed off**:
-the draw over all modules catches 25 of 30 against a bar of 26
-(`tb/pending`).
+`make signoff` from a fresh clone of commit cefb744 with an empty build
+(run r17, 69 minutes on 8 threads) rebuilt the layout of r16 byte for
+byte, passed all nine of its steps and ended **SIGNOFF OPEN**: 29 checks
+pass, the die-area goal is met, and the one open item is the mutant draw
+over all modules, which catches 25 of 30 against a bar of 26
+(`tb/pending`). The block is therefore **not signed off**. Every own check
+passes. The figures below come from that run and its layout, recorded in
+`runs/signoff.csv`.
 
 Figures through the memories rest on the typical-only SRAM models and are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +23.6 ps | r16 |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.7 ps (FF), +27.1 ps (SS) | r16 |
-| Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps setup, +8.7 ps hold | r16 |
-| Clock insertion at SS | <= 350 ps (target 300) | 237 ps (own check), 223 ps mean (sign-off) | r16 |
-| Clock skew at SS | <= 80 ps (target 50) | 29 ps (own check), 19 ps (sign-off) | r16 |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +23.6 ps | r17 |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.7 ps (FF), +27.1 ps (SS) | r17 |
+| Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps setup, +8.7 ps hold | r17 |
+| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | r17 |
+| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | r17 |
 | Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | bench workload |
-| SLVT share | <= 32% of cells | 8.7% | r16 |
-| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS, fed at the 121 and 132 M8 crossings | r16 |
-| Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um, core aspect 1.45) | r16 |
-| Router and deck DRC, LVS | 0 | 0 (router), deck DRC and LVS not run on r16 | r16 |
-| LLR pins abut, south matches north | every pin | 265 of 265, on the LEF in `views/` | r16 |
-| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst (scan_in[3], hold at SS), APB within 0.4 ps | r16 |
-| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | r14 |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | r14, r16 |
-| Spare cells | about 1% of placed cells | 456 in 38 clusters (1.00% of 45,644) | r16 |
-| Cells | planned 48,000 placed | 41,486 synthesised, 45,644 placed (46,176 with spares), 49,734 final | r16 |
-| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | r16 |
+| SLVT share | <= 32% of cells | 8.7% | r17 |
+| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS, fed at the 121 and 132 M8 crossings | r17 |
+| Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um, core aspect 1.45) | r17 |
+| Router and deck DRC, LVS | 0 | 0, pass | r17 |
+| LLR pins abut, south matches north | every pin | 265 of 265, on the LEF in `views/` | r17 |
+| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst (scan_in[3], hold at SS), APB within 0.5 ps | r17 |
+| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | r17 |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | r17 |
+| Spare cells | about 1% of placed cells | 456 in 38 clusters (1.00% of 45,644) | r17 |
+| Cells | planned 48,000 placed | 41,477 synthesised, 45,644 placed (46,176 with spares), 49,734 final | r16, r17 |
+| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | r17 |
 
 Open:
 
