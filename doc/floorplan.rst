@@ -419,10 +419,10 @@ branches of the clock tree that lie up to 37 ps apart. Once the tree is
 built, each chain is therefore ordered again leaf net by leaf net, in the
 order of a walk of the tree, keeping its flops and its two ends. 9,724 of
 the 10,650 shift hops then stay on one leaf buffer, and the hold buffers on
-scan inputs fall from 3,483 to 144 (run r16). The hold buffers left are
-listed below by path, each counted at the loads its chain ends on.
+scan inputs fall from 3,483 to 144 (run r16).
 
-The hold buffers of run r16 are listed below by mode and path.
+The hold buffers of run r16 are listed below by mode and path, each
+counted at the loads that its chain ends on.
 
 ==========  ===================================  =======
 Mode        Path                                 Buffers
@@ -439,10 +439,10 @@ Total                                            2,748
 
 The input ports need most of them, because every port budget leaves a
 minimum delay of 0. The hold slack at FF is +8.7 ps in run r16, on a shift
-hop from the sequencer's read data register into the first Gold register
-of ingest, whose clock comes 23.7 ps later through a clock gate. The flow
-repairs to 10 ps on its own estimates, and the sign-off extraction takes
-about 1.3 ps from the tightest paths.
+hop from the sequencer's read data register into a Gold register of
+ingest, whose clock comes 23.7 ps later through a clock gate. The flow
+repairs to 10 ps on its own estimates (its final report gives +10.0 ps),
+and the sign-off extraction takes the rest from the tightest paths.
 
 8. Power grid and IR drop
 =========================
