@@ -28,6 +28,7 @@ r14   24d5fc1     bench         ..      ..     ..      ..        ..     ..      
 r15   c285c0c     views, pair   ..      ..     ..      ..        ..     ..        r15_views_and_pair.rst
 r16   828227e     timing        +23.6   0      +8.7    ..        ..     8,129     r16_spares_scan_order_eco.rst
 r17   cefb744     sign-off      +23.6   0      +8.7    4         0      8,129     r17_closing_signoff.rst
+r18   8211be1     release       +23.6   0      +8.7    4         0      8,129     r18_release.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The

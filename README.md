@@ -38,6 +38,13 @@ over all modules, which catches 25 of 30 against a bar of 26
 passes. The figures below come from that run and its layout, recorded in
 `runs/signoff.csv`.
 
+**Release 1.0 is commit 8211be1 (tag v1.0), and it is not signed off.**
+Its release run (r18, `make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone) rebuilt the same layout and ended SIGNOFF FAIL: 30 checks pass, the
+record check finds the figures of r17, and the mutant draw (25 of 30, bar
+26) fails, since a release allows nothing open. The open items below
+stay with 1.0.
+
 Figures through the memories rest on the typical-only SRAM models and are
 estimates.
 
