@@ -1,6 +1,6 @@
-========================================
+==========================================
 r18: release run of 1.0 from a clean clone
-========================================
+==========================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` ran on a fresh clone of
 commit 8211be1, the release commit of 1.0, with an empty build folder. The
