@@ -45,16 +45,23 @@ define run_layout_script
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 endef
 
-# The final stages run on the ECO variant of the layout.
-# $(1) flow targets
-define run_final_layout
-	$(FLOW_MAKE) FLOW_VARIANT=eco $(1)
+# The final stages run on the ECO variant of the layout, and each later
+# release on a variant of its own.
+# $(1) flow variant, $(2) flow targets
+define run_variant_layout
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) $(2)
 endef
 
-# $(1) layout script, $(2) log name
-define run_final_script
-	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+# $(1) flow variant, $(2) layout script, $(3) log name
+define run_variant_script
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 endef
+
+# $(1) flow targets
+run_final_layout = $(call run_variant_layout,eco,$(1))
+
+# $(1) layout script, $(2) log name
+run_final_script = $(call run_variant_script,eco,$(1),$(2))
 
 # $(1) layout database, $(2) DEF
 define write_def

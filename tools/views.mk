@@ -24,10 +24,10 @@ corner_lib_files = $(call flow_variable,$(VIEW_LIBRARY_LIST_$(1))) $(call flow_v
 # Views of the routed block
 # ============================================================================
 
-# $(1) LEF
+# $(1) LEF, $(2) flow variant (default: the ECO variant)
 define write_abstract
 	mkdir -p $(dir $(1))
-	VIEW_LEF=$(abspath $(1)) $(call run_final_script,flow/views/abstract.tcl,views_lef)
+	VIEW_LEF=$(abspath $(1)) $(call run_variant_script,$(or $(2),eco),flow/views/abstract.tcl,views_lef)
 	test -s $(1)
 endef
 
@@ -35,12 +35,13 @@ endef
 # sign-off timer's before the model is written.
 VIEW_TIMER_SETTINGS := tools/view_timer.tcl
 
-# $(1) corner, $(2) constraints, $(3) Liberty
+# $(1) corner, $(2) constraints, $(3) Liberty, $(4) flow variant (default: the
+# ECO variant)
 define write_timing_view
 	mkdir -p $(dir $(3))
 	VIEW_CORNER=$(1) VIEW_SDC=$(abspath $(2)) VIEW_LIBERTY=$(abspath $(3)) \
 	VIEW_LIB_FILES="$(call corner_lib_files,$(1))" VIEW_TIMER_SETTINGS=$(CURDIR)/$(VIEW_TIMER_SETTINGS) \
-	    $(call run_final_script,flow/views/timing_model.tcl,views_$(1))
+	    $(call run_variant_script,$(or $(4),eco),flow/views/timing_model.tcl,views_$(1))
 	test -s $(3)
 endef
 
