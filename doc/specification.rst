@@ -25,6 +25,10 @@ The RTL is frozen at commit eeb1e3e, with ten lanes and the outline of the
 floorplan and clocking description, section 1.3. A later change to the RTL
 needs a reason from a report, a review or a failing test.
 
+Release 1.0 is built from that RTL. Release 1.1 adds the pilot peak flag of
+section 3.4 as a metal-only change on the spare cells of the 1.0 layout,
+and its RTL change is kept as a patch on the frozen RTL (section 6.1).
+
 2. Processing
 =============
 
@@ -266,6 +270,25 @@ solver starts each pass in the cycle after the previous one ends, so
 symbols that follow back to back with the source and sinks ready are spaced
 by exactly these figures (17,208 cycles is 14.0 us).
 
+3.4 Pilot peak flag
+-------------------
+
+``STATUS.PEAK`` tells the modem's gain control that pilots arrive near full
+scale. It is set by every pilot beat that transfers and holds at least one
+value, among its eight 12-bit values (I and Q of four antennas), whose bits
+11 and 10 differ. Such a value is at least 1024 or at most -1025, no more
+than about 6 dB below full scale. Every transferred beat counts, whether it
+belongs to a symbol or is discarded (``ENABLE`` at 0, or before
+``pil_first``).
+
+PEAK is sticky. Software clears it by writing STATUS with bit 1 at 1, and
+reading STATUS has no side effect, so polling BUSY does not lose PEAK.
+Because symbols overlap in the pipeline, PEAK means a peak since the last
+clear or core reset, not a peak in the current symbol. The core reset
+clears PEAK with the register file, and the APB reset leaves it as it is.
+The cycle timing of a set and a clear is given in the interface
+description, section 2.1.
+
 4. Clocks, resets and modes
 ===========================
 
@@ -341,7 +364,7 @@ Unit              Module           Function
 Sequencer         itria_seq        APB3 bridge, handshake into ``clk``, register file,
                                    coefficient-table access, busy
 Ingest            itria_ingest     skid buffer, symbol framing, two Gold generators,
-                                   descrambling, pilot buffer writes
+                                   descrambling, pilot buffer writes, peak detection
 Energy detector   itria_edet       E and O sums, power, threshold, active sets
 Solver            itria_solver     window rings, coefficient broadcast, ten MAC lanes
                                    in five slots
@@ -465,3 +488,41 @@ Every clock gate is an integrated clock gate cell behind the wrapper
 ``itria_clkgate``, with its test enable on ``scan_mode`` and its enable
 forced on while the core is in reset. The LLR data stages are gated by the
 valid flag in front of them.
+
+5.6 Pilot peak flag
+-------------------
+
+Peak detection sits on ingest's input register, which loads the pilot pins
+in every cycle that ``pil_ready`` is 1. In the cycle after a transfer, an
+XOR of bits 11 and 10 of each of the eight values and an OR of the results
+give a peak bit, which goes to the sequencer. Only a beat loaded in the
+previous cycle is counted, so a beat that waits in the input register sets
+PEAK once. The sequencer keeps PEAK in its register file as one flip-flop
+in ``clk``, set by the peak bit and cleared by a STATUS write with bit 1 at
+1. A set in the cycle of a clear wins. The input register and the
+sequencer both lie in the channel west of the pilot buffers (floorplan and
+clocking description, section 2), so the peak bit has a short path.
+
+6. Releases
+===========
+
+6.1 Release 1.1
+---------------
+
+Release 1.1 adds ``STATUS.PEAK`` (section 3.4) to release 1.0 and changes
+nothing else. Bit 1 of STATUS, which read 0, now reads PEAK, and a STATUS
+write, which ended with ``apb_pslverr`` and no effect, now ends without
+error.
+
+The change is made in metal only, on the spare cells of the 1.0 layout
+(floorplan and clocking description, section 9). The RTL and the build of
+1.0 stay as they are. Release 1.1 has its own netlist edits, flow variant,
+output folder and sign-off configuration, starts from the final layout of
+1.0, and applies its RTL change as a patch to a copy of the RTL.
+
+The flag sits at the input because the saturation of the output stage
+cannot be reached with the least-squares table of section 2.7. The six weights of a tone sum
+to about 290 in magnitude, so a full-scale pilot (``|z|`` up to 4096) gives
+at most about 4,600 at the output, far from 32,767, and a flag on that
+saturation would never be set. A pilot near full scale is what gain control
+can act on, and ingest's input register sees it before any scaling.
