@@ -111,6 +111,16 @@ clears it to 0. Because ``presetn`` is synchronised, ``apb_pready`` can still
 rise on either of the two ``pclk`` edges after ``presetn`` falls, whether or
 not the master is still in the access phase.
 
+An access crosses into the core as a request flag through a two-flop
+synchroniser in ``clk``. The bridge raises the request on the rising
+``pclk`` edge that first samples ``apb_psel`` and ``apb_penable`` both 1 in
+the transfer (edge P). The rising ``clk`` edges after P are called e1, e2,
+e3 and e4 below. With the core idle (no access in progress and no core
+reset), the core takes the access in the ``clk`` cycle that follows e2, so
+a register read returns the value that stands after e2. These edges hold
+in a zero-delay simulation. In silicon the synchroniser can resolve one
+edge later, which moves all of them by one cycle.
+
 2. Registers
 ============
 
@@ -121,7 +131,7 @@ registers are listed below; reserved bits read 0 and ignore writes.
 Offset   Name         Acc   Bits        Reset     Function
 =======  ===========  ====  ==========  ========  ==========================================
 0x000    CTRL         RW    0           0         ENABLE: a pil_first beat may start a symbol
-0x004    STATUS       RO    0           0         BUSY: a symbol is in progress
+0x004    STATUS       RW    1:0         0         BUSY and PEAK (section 2.1)
 0x008    NPRB         RW    8:0         273       PRBs in the symbol, 1 to 273
 0x00C    START_PRB    RW    8:0         0         common resource block of local PRB 0
 0x010    CINIT0       RW    30:0        0         scrambling initialisation, CDM group 0
@@ -141,7 +151,9 @@ Access                                           Outcome
 read or write of CTRL, NPRB, START_PRB,          done; ends without error
 CINIT0, CINIT1, SERVED, THRESH
 write of NPRB with bits 8:0 at 0 or over 273     no effect; ends with apb_pslverr
-write of STATUS                                  no effect; ends with apb_pslverr
+read of STATUS                                   done, no side effect; ends without error
+write of STATUS with bit 1 at 1                  clears PEAK; ends without error
+write of STATUS with bit 1 at 0                  no effect; ends without error
 read or write of COEF while idle                 done; a read returns bits 19:0 of the word
 read or write of COEF while busy                 no effect, reads 0; ends with apb_pslverr
 any other offset                                 no effect, reads 0; ends with apb_pslverr
@@ -151,6 +163,33 @@ asserted (specification, section 4.1)
 
 A register write while a symbol is in progress is allowed and takes effect at
 the next symbol start (specification, section 3.1).
+
+2.1 Status register
+-------------------
+
+The two bits of STATUS are listed below. A pilot beat that holds a peak
+value (specification, section 3.4) is called a peak beat.
+
+=====  =====  ==================  =====  ==============================================
+Bit    Name   Access              Reset  Function
+=====  =====  ==================  =====  ==============================================
+0      BUSY   read-only           0      a symbol is in progress
+1      PEAK   write 1 to clear    0      a peak beat has transferred since the last
+                                         clear or core reset
+=====  =====  ==================  =====  ==============================================
+
+A peak beat that transfers on ``clk`` edge t sets PEAK at edge t + 1. A
+STATUS write with bit 1 at 1 clears PEAK at e3 (section 1.4). A peak beat
+that transfers at e2 sets PEAK in the same cycle as the clear, and the set
+wins, so PEAK stays 1. A peak beat at e1 or earlier is cleared at e3, and
+one at e3 sets PEAK again at e4. A STATUS read returns PEAK and BUSY as
+they stand after e2, so it sees a peak beat at e1 but not one at e2. The
+core reset clears PEAK, and after it PEAK stays 0 until a peak beat
+transfers. The APB reset leaves PEAK as it is.
+
+Release 1.0 has no PEAK. There bit 1 of STATUS reads 0, and a STATUS write
+ends with ``apb_pslverr`` and has no effect. Nothing else at the ports and
+registers differs between the two releases.
 
 3. Requests that meet
 =====================
@@ -166,6 +205,9 @@ COEF write and a pil_first beat in the same cycle   the write is judged against 
 COEF access and a symbol in progress                the access ends with apb_pslverr and no effect
 register write and a symbol start in one cycle      the symbol captures the value from before the write
 register write during a symbol                      the symbol keeps the values it captured
+STATUS clear and a peak beat in one cycle           the set wins, and PEAK stays 1
+STATUS read and a peak beat in one cycle            the read returns PEAK from before that beat
+STATUS write with bit 1 at 0 and PEAK at 1          PEAK stays 1; the write ends without error
 pilot buffer: ingest write and solver read          the read wins; ingest drops pil_ready for a cycle
 estimate buffer: solver writes and stream reads     the writes wait in a two-word queue for the
                                                     write slot of every third cycle; the reads take
@@ -177,7 +219,11 @@ rst_n and a pilot or estimate beat                  a beat on the first clk edge
                                                     synchronised reset transfers normally; none after
 rst_n and an APB access in the core                 the access ends with apb_pslverr; a write already
                                                     passed to the core may or may not have effect
+STATUS clear while rst_n is asserted                the access ends with apb_pslverr, as every access
+                                                    during a core reset; PEAK is 0 from the reset
+                                                    whether or not the clear acts
 presetn and an APB access in the core               the access completes in the core; its acknowledge
                                                     is discarded
+presetn and PEAK                                    PEAK is kept
 rst_n or presetn and the LLR bus                    no effect on the LLR bus
 ==================================================  ====================================================
