@@ -182,6 +182,61 @@ faults found between the solver and its neighbours are listed below.
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 
 
+Release 1.1 adds the pilot peak flag as a metal-only change on the spare
+cells of the 1.0 layout (specification, section 6.1). It was reviewed in
+the same way, with the requirements and the plan only. The faults found in
+the function and in the ECO are listed below.
+
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| ID  | Failing case                         | Severity | Fix                                  | Covered by             |
++=====+======================================+==========+======================================+========================+
+| E1  | With the 1.1 edits in the edit list  | Serious  | The edit list of 1.0 stays empty and | make signoff, with the |
+|     | of the 1.0 ECO stage, make rebuilds  |          | unchanged. Release 1.1 has its own   | 1.0 configuration      |
+|     | 1.0 as 1.1. Its equivalence check    |          | edit list, flow variant and output   | unchanged (record and  |
+|     | then fails at u_seq.ack_rdata[1] and |          | folder, and its frozen start is the  | rebuilt checks pass)   |
+|     | ack_error, the committed 1.0 views   |          | final layout of 1.0 (specification,  | and the 1.1            |
+|     | no longer match, and the             |          | section 6.1).                        | configuration (frozen  |
+|     | frozen-layout comparison starts from |          |                                      | check passes)          |
+|     | the ECO result and compares the      |          |                                      |                        |
+|     | layout with itself.                  |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| E2  | Edits copied from a resynthesised    | Serious  | The patch is written by hand on the  | ECO run record with    |
+|     | cone, for a flag on output           |          | 1.0 netlist and taps existing nets.  | the spares used per    |
+|     | saturation, pull in all twenty       |          | The spares it needs are counted      | cluster, frozen goals  |
+|     | 18-bit rounding chains, several      |          | cluster by cluster before the RTL    | of zero cells added,   |
+|     | hundred gates, against 456 spares    |          | change is fixed. The resynthesised   | removed, moved and     |
+|     | with one XOR2 and one flip-flop per  |          | netlist serves only as the reference | resized                |
+|     | cluster, so the goal of adding no    |          | of the equivalence check.            |                        |
+|     | cells fails. The registers that      |          |                                      |                        |
+|     | change are u_seq.ack_rdata[1] and    |          |                                      |                        |
+|     | u_seq.ack_error in clk, not the read |          |                                      |                        |
+|     | data in pclk.                        |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| E3  | A flag on output saturation is never | Serious  | The flag detects pilot peaks in the  | testbench checks       |
+|     | set with the least-squares table     |          | input register of ingest (a value of | against the model,     |
+|     | that software loads. The six weights |          | at least 1024 or at most -1025),     | with pilots just below |
+|     | of a tone sum to about 290 in        |          | where gain control can act and the   | and at the bound, per  |
+|     | magnitude, so a full-scale pilot     |          | path to the sequencer is short       | antenna, on I and on Q |
+|     | gives at most about 4,600 against    |          | (specification, sections 3.4 and     |                        |
+|     | 32,767, and the flag tells gain      |          | 5.6).                                |                        |
+|     | control nothing.                     |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| E4  | The new flag flip-flop is stitched   | Serious  | The ECO writes its own chain list,   | scan shift simulation  |
+|     | into a chain of length L. A scan     |          | and the 1.1 scan check reads it. The | of every chain on the  |
+|     | check that reads the 1.0 chain list  |          | new flip-flop follows a flip-flop on | 1.1 netlist, hold at   |
+|     | expects L bits, but the chain now    |          | the same clock tree leaf.            | FF in shift mode       |
+|     | has L + 1, and SDFHx1 gives QN only, |          |                                      |                        |
+|     | so every bit through it arrives a    |          |                                      |                        |
+|     | cycle late and inverted. The worst   |          |                                      |                        |
+|     | hold of 1.0 (+8.7 ps at FF) is       |          |                                      |                        |
+|     | already a shift hop between clock    |          |                                      |                        |
+|     | leaves, and each cluster has one     |          |                                      |                        |
+|     | BUFx4, so a new hop between leaves   |          |                                      |                        |
+|     | can fail hold with a single buffer   |          |                                      |                        |
+|     | to repair it.                        |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+
+
 2. Coverage
 ===========
 
@@ -190,5 +245,8 @@ testbench. The four-state reset simulation, the scan shift simulation, the
 clock tree check and the pair boundary timing comparison are the project's
 own scripts. signoff ir is the static IR check of the sign-off command, run
 with its sources at the crossings with the M8 straps (floorplan and
-clocking description, section 8.4). A finding is closed when the runs that
+clocking description, section 8.4). The ECO run record is the record of
+the 1.1 ECO run in the runs table. The frozen check and its goals belong to
+the 1.1 configuration of the sign-off command, which compares the 1.1
+layout with the final layout of 1.0. A finding is closed when the runs that
 cover it pass in a full sign-off build.
