@@ -329,6 +329,112 @@ check-pair: $(foreach corner,$(VIEW_CORNERS),$(PAIR)/flat_$(corner).txt $(PAIR)/
 	python3 tests/pair/compare_boundary.py $(PAIR) $(VIEW_CORNERS)
 
 # ============================================================================
+# Release 1.1: pilot peak flag by a metal-only ECO
+# ============================================================================
+
+# rtl/, tb/ and the 1.0 flow stay those of release 1.0. The RTL and testbench
+# of 1.1 are copies with the patches of eco/1.1, and its layout is the 1.0
+# layout with the edits of eco/1.1/edits.txt on spare cells, in a flow
+# variant and output folder of its own.
+R11          := $(CURDIR)/build/$(DESIGN)_1_1
+R11_SOURCE   := $(R11)/source
+R11_PATCHES  := eco/1.1/rtl.patch $(wildcard eco/1.1/tb.patch)
+R11_RTL      := $(patsubst rtl/%,$(R11_SOURCE)/rtl/%,$(RTL_FILES))
+R11_SYNTH    := $(R11)/synth/$(DESIGN).v
+R11_VARIANT  := eco_1_1
+R11_RESULTS  := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(R11_VARIANT)
+R11_REPORTS  := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(R11_VARIANT)
+R11_EDITS    := eco/1.1/edits.txt
+R11_FINAL    := $(R11)/final
+R11_VIEWS    := $(R11)/views
+R11_HANDOFF  := views/1.1
+R11_CONFIG   := signoff/$(DESIGN)_1_1.toml
+
+.PHONY: source-1.1 synth-1.1 eco-1.1 finish-1.1 views-1.1 handoff-views-1.1
+
+# Patched copies
+source-1.1: $(R11_SOURCE)/patched
+
+$(STAMPS)/source_1_1.sha: FORCE
+	$(call refresh_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*)) $(R11_PATCHES))
+
+$(R11_SOURCE)/patched: $(STAMPS)/source_1_1.sha
+	rm -rf $(R11_SOURCE)
+	mkdir -p $(R11_SOURCE)
+	cp -r rtl tb $(R11_SOURCE)/
+	for patch_file in $(R11_PATCHES); do \
+	    patch -d $(R11_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch_file || exit 1; \
+	done
+	touch $@
+
+$(R11_RTL): $(R11_SOURCE)/patched
+
+# Synthesis of the patched RTL: the reference netlist of the equivalence
+# checks, never laid out.
+synth-1.1: $(R11_SYNTH)
+
+$(STAMPS)/synth_1_1.sha: $(R11_SOURCE)/patched FORCE
+	$(call refresh_stamp,$@,$(R11_RTL) $(FUNC_SDC) tools/synth.tcl tools/flow.mk)
+
+$(R11_SYNTH): $(STAMPS)/synth_1_1.sha
+	$(call run_synthesis,$(R11)/synth,$(FUNC_SDC),$(R11_RTL))
+
+# Edits on the 1.0 final database
+eco-1.1: $(R11_RESULTS)/6_final.def
+
+$(STAMPS)/eco_1_1.sha: $(ECO_RESULTS)/6_final.def FORCE
+	$(call refresh_stamp,$@,$(STAMPS)/eco.sha flow/eco_metal.tcl $(R11_EDITS))
+
+$(R11_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_1_1.sha
+	rm -rf $(R11_RESULTS) $(R11_REPORTS)
+	mkdir -p $(R11_RESULTS) $(R11)
+	ln -sf $(ECO_RESULTS)/6_final.odb $(R11_RESULTS)/6_eco_in.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(R11_RESULTS)/6_eco_in.sdc
+	ECO_EDITS=$(CURDIR)/$(R11_EDITS) ECO_REPORT=$(R11)/eco_changes.rpt \
+	ECO_BASE_CHAINS=$(RESULTS)/scan_chains_final.txt \
+	    $(call run_variant_script,$(R11_VARIANT),flow/eco_metal.tcl,6_eco)
+	head -3 $(R11)/eco_changes.rpt
+
+$(R11_RESULTS)/6_final.def: $(R11_RESULTS)/6_1_fill.odb
+	cp $(R11_RESULTS)/6_1_fill.sdc $(R11_RESULTS)/6_final.sdc
+	$(call run_variant_layout,$(R11_VARIANT),do-6_report)
+
+$(R11_RESULTS)/6_final.gds: $(R11_RESULTS)/6_final.def
+	$(call run_variant_layout,$(R11_VARIANT),do-gds)
+	rm -f $(R11_RESULTS)/6_1_merged.gds
+
+# Final views of the 1.1 layout
+finish-1.1: $(R11_FINAL)/$(DESIGN).def $(R11_FINAL)/$(DESIGN).gds $(R11)/final.png
+
+$(R11_FINAL)/$(DESIGN).def: $(R11_RESULTS)/6_final.def
+	mkdir -p $(R11_FINAL)
+	cp $< $@
+	cp $(R11_RESULTS)/6_final.v $(R11_FINAL)/$(DESIGN).v
+	cp $(R11_RESULTS)/6_final.sdc $(R11_FINAL)/$(DESIGN).sdc
+	cp $(R11_RESULTS)/6_final.spef $(R11_FINAL)/$(DESIGN).spef
+	cp $(R11_RESULTS)/scan_chains_final.txt $(R11_FINAL)/scan_chains.txt
+
+$(R11_FINAL)/$(DESIGN).gds: $(R11_RESULTS)/6_final.gds
+	mkdir -p $(R11_FINAL)
+	cp $< $@
+
+$(R11)/final.png: $(R11_FINAL)/$(DESIGN).def flow/picture.tcl
+	$(call draw_layout,flow/picture.tcl,$<,$@)
+
+# Hand-off views of 1.1, committed in views/1.1
+views-1.1: $(addprefix $(R11_VIEWS)/,$(VIEW_FILES))
+
+handoff-views-1.1: views-1.1
+	mkdir -p $(R11_HANDOFF)
+	cp $(addprefix $(R11_VIEWS)/,$(VIEW_FILES)) $(R11_HANDOFF)/
+
+$(R11_VIEWS)/$(DESIGN).lef: $(R11_RESULTS)/6_final.def flow/views/abstract.tcl
+	$(call write_abstract,$@,$(R11_VARIANT))
+
+$(R11_VIEWS)/$(DESIGN)_%.lib: $(R11_RESULTS)/6_final.def $(VIEW_SDC) flow/views/timing_model.tcl $(VIEW_TIMER_SETTINGS)
+	$(call write_timing_view,$*,$(VIEW_SDC),$@,$(R11_VARIANT))
+
+# ============================================================================
 # Checks and continuous integration
 # ============================================================================
 
