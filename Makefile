@@ -379,6 +379,11 @@ $(STAMPS)/synth_1_1.sha: $(R11_SOURCE)/patched FORCE
 $(R11_SYNTH): $(STAMPS)/synth_1_1.sha
 	$(call run_synthesis,$(R11)/synth,$(FUNC_SDC),$(R11_RTL))
 
+# Spares and taps of the edits, cluster by cluster, on the 1.0 layout
+.PHONY: eco-count-1.1
+eco-count-1.1: $(FINAL)/$(DESIGN).def flow/eco_count.py
+	python3 flow/eco_count.py $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(R11_EDITS)
+
 # Edits on the 1.0 final database
 eco-1.1: $(R11_RESULTS)/6_final.def
 

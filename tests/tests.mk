@@ -16,7 +16,8 @@ PLACED_NETLIST := $(BUILD)/place.v
 
 # Every step runs, even after a failure, and the table at the end gives each
 # result and time.
-CI_STEPS := check-function check-pilot-port check-place check-equivalence check-early check-floorplan check-scan check-reset
+CI_STEPS := check-function check-function-1.1 check-pilot-port check-place check-equivalence check-early \
+            check-floorplan check-scan check-reset
 
 ci:
 	@mkdir -p $(CHECKS)
@@ -26,7 +27,7 @@ ci:
 	    echo "==== $$step"; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); status=1; fi; \
-	    printf '%-18s %-4s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/ci.txt; \
+	    printf '%-20s %-4s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/ci.txt; \
 	done; \
 	echo "==== summary"; \
 	cat $(CHECKS)/ci.txt; \
@@ -111,17 +112,20 @@ check-scan-final: finish
 # The sign-off command first, then every own script; all run, and the
 # target fails if any of them failed.
 SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floorplan check-reset \
-                 check-abutment check-pair check-equivalence
+                 check-abutment check-pair check-equivalence \
+                 check-feeds-1.1 signoff-run-1.1 check-clock-1.1 check-scan-1.1 check-reset-1.1 \
+                 check-abutment-1.1 check-pair-1.1
 
 # The faults of the own checks damage the placed DEF and netlist and the
 # views, so those are built before the run. SIGNOFF_FLAGS takes --record
 # for a closing run and --release for a release.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS     ?=
+SIGNOFF_FLAGS_1_1 ?= $(SIGNOFF_FLAGS)
 
 signoff-run: finish views $(BUILD)/place.def $(PLACED_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff
 
-signoff: finish views
+signoff: finish views finish-1.1 views-1.1
 	@mkdir -p $(CHECKS)
 	@: > $(CHECKS)/signoff.txt
 	@status=0; passed=0; failed=0; \
@@ -129,7 +133,7 @@ signoff: finish views
 	    echo "==== $$step"; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); status=1; fi; \
-	    printf '%-18s %-4s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/signoff.txt; \
+	    printf '%-20s %-4s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/signoff.txt; \
 	done; \
 	echo "==== summary"; \
 	cat $(CHECKS)/signoff.txt; \
@@ -137,6 +141,88 @@ signoff: finish views
 	exit $$status
 
 .PHONY: check-clock check-scan-final signoff-run signoff
+
+# ============================================================================
+# Release 1.1: its testbench, sign-off and own checks
+# ============================================================================
+
+R11_CHECKS := $(R11)/checks
+R11_PAIR   := $(R11)/pair
+
+.PHONY: check-function-1.1 signoff-run-1.1 check-feeds-1.1 check-clock-1.1 check-scan-1.1 \
+        check-reset-1.1 check-abutment-1.1 check-pair-1.1
+
+check-function-1.1: $(R11_SOURCE)/patched
+	signoff run $(R11_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(R11_CHECKS)/function
+
+# The frozen check compares the 1.1 layout with the final layout of 1.0.
+signoff-run-1.1: finish-1.1 views-1.1 $(R11_SYNTH) finish
+	signoff run $(R11_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS_1_1) --out $(R11_CHECKS)/signoff
+
+check-feeds-1.1: finish-1.1 flow/m8_feeds.py
+	mkdir -p $(R11)/feeds
+	python3 flow/m8_feeds.py $(R11_FINAL)/$(DESIGN).def $(R11)/feeds/$(DESIGN).feeds.toml
+	cmp $(R11)/feeds/$(DESIGN).feeds.toml $(FEEDS) \
+	    || { echo "check-feeds-1.1: $(FEEDS) does not match the routed grid of 1.1"; exit 1; }
+	@echo "check-feeds-1.1: $(FEEDS) matches the routed grid of 1.1"
+
+check-clock-1.1: finish-1.1
+	tests/clock/run_check.sh $(R11_FINAL)/$(DESIGN).def
+
+# The chain file of 1.1 comes from the ECO stage, which walks the chains of
+# the edited netlist.
+check-scan-1.1: finish-1.1
+	SCAN_SIM_COMMAND='$(SCAN_SIM_COMMAND)' \
+	    python3 tests/scan/run_shift.py $(R11_FINAL)/$(DESIGN).v $(R11_FINAL)/scan_chains.txt $(R11_CHECKS)/scan_final
+
+check-reset-1.1: $(R11_SOURCE)/patched
+	$(MAKE) --no-print-directory check-reset CHECKS=$(R11_CHECKS) RESET_RTL="$(R11_RTL)"
+
+check-abutment-1.1: $(R11_HANDOFF)/$(DESIGN).lef tests/pair/check_abutment.py tests/pair/place_pair.tcl
+	python3 tests/pair/check_abutment.py $<
+	$(call place_pair,$<,$(R11_PAIR)/itria_pair.def)
+
+$(R11_PAIR)/itria_pair.spef: $(R11_FINAL)/$(DESIGN).def tests/pair/itria_pair.v tests/pair/join_spef.py
+	mkdir -p $(R11_PAIR)
+	python3 tests/pair/join_spef.py tests/pair/itria_pair.v $(R11_FINAL)/$(DESIGN).spef $@
+
+$(R11_PAIR)/flat_%.txt: $(R11_PAIR)/itria_pair.spef $(PAIR_INPUTS)
+	$(call time_pair,flat,$*,$@,PAIR_NETLIST=$(R11_FINAL)/$(DESIGN).v PAIR_SPEF=$<)
+
+$(R11_PAIR)/model_%.txt: $(R11_HANDOFF)/$(DESIGN)_%.lib $(R11_PAIR)/flat_%.txt $(PAIR_INPUTS)
+	$(call time_pair,model,$*,$@,PAIR_MODEL=$< PAIR_REFERENCE=$(R11_PAIR)/flat_$*.txt)
+
+check-pair-1.1: $(foreach corner,$(VIEW_CORNERS),$(R11_PAIR)/flat_$(corner).txt $(R11_PAIR)/model_$(corner).txt) \
+                tests/pair/compare_boundary.py
+	python3 tests/pair/compare_boundary.py $(R11_PAIR) $(VIEW_CORNERS)
+
+# Worst setup at SS and hold at FF in each mode through the spares that the
+# edits took and into the register pins whose nets they changed, timed on
+# the sign-off parasitics of the 1.1 layout.
+R11_ECO_CELLS  = $(shell awk '$$1 == "connect" && $$2 ~ /^spare_/ { print $$2 }' $(R11_EDITS) | sort -u)
+R11_ENDPOINTS := spare_04_flop_0/D spare_04_flop_0/SI u_solver.written\[0\]$$_DFF_P_/SI \
+                 u_seq.ack_rdata\[1\]$$_DFFE_PP_/D u_seq.ack_error$$_DFFE_PP_/D
+R11_PATH_RUNS := func_ss_setup func_ff_hold shift_ss_setup shift_ff_hold
+
+.PHONY: report-eco-paths-1.1
+
+report-eco-paths-1.1: $(foreach run,$(R11_PATH_RUNS),$(R11)/eco_paths/$(run).rpt)
+
+$(R11)/eco_paths/%.rpt: $(R11_FINAL)/$(DESIGN).def flow/report_eco_paths.tcl
+	mkdir -p $(dir $@)
+	test -s $(R11_CHECKS)/signoff/parasitics/$(call upper,$(word 2,$(subst _, ,$*))).spef \
+	    || { echo "report-eco-paths-1.1: run make signoff-run-1.1 first"; exit 1; }
+	ECO_NETLIST=$(R11_FINAL)/$(DESIGN).v \
+	ECO_SPEF=$(R11_CHECKS)/signoff/parasitics/$(call upper,$(word 2,$(subst _, ,$*))).spef \
+	ECO_SDC=constraints/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc \
+	ECO_LIB_FILES="$(call corner_lib_files,$(word 2,$(subst _, ,$*)))" \
+	ECO_CELLS="$(R11_ECO_CELLS)" ECO_ENDPOINTS='$(R11_ENDPOINTS)' \
+	ECO_CHECK=$(word 3,$(subst _, ,$*)) ECO_PATHS=$@ \
+	    $(TIMING_TOOL) -no_init -no_splash -exit flow/report_eco_paths.tcl > $(@:.rpt=.log) 2>&1 \
+	    || { tail -20 $(@:.rpt=.log); exit 1; }
+	grep '^eco paths' $(@:.rpt=.log)
+
+upper = $(shell echo $(1) | tr a-z A-Z)
 
 # ============================================================================
 # README picture
