@@ -429,9 +429,19 @@ $(R11)/final.png: $(R11_FINAL)/$(DESIGN).def flow/picture.tcl
 # Hand-off views of 1.1, committed in views/1.1
 views-1.1: $(addprefix $(R11_VIEWS)/,$(VIEW_FILES))
 
+$(addprefix $(R11_VIEWS)/,$(VIEW_FILES)): export VIEW_TARGET := handoff-views-1.1
+
 handoff-views-1.1: views-1.1
 	mkdir -p $(R11_HANDOFF)
 	cp $(addprefix $(R11_VIEWS)/,$(VIEW_FILES)) $(R11_HANDOFF)/
+
+# Liberty arcs of 1.1 against those of 1.0, as handed off
+.PHONY: compare-views-1.1
+compare-views-1.1: flow/compare_views.py
+	for corner in $(VIEW_CORNERS); do \
+	    echo "== $$corner"; \
+	    python3 flow/compare_views.py $(HANDOFF)/$(DESIGN)_$$corner.lib $(R11_HANDOFF)/$(DESIGN)_$$corner.lib 0.5 || exit 1; \
+	done
 
 $(R11_VIEWS)/$(DESIGN).lef: $(R11_RESULTS)/6_final.def flow/views/abstract.tcl
 	$(call write_abstract,$@,$(R11_VARIANT))

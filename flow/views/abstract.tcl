@@ -17,7 +17,8 @@ close $in
 # the kept view with every tool update.
 regsub -all -line {^# generated-by:.*\n} $text {} text
 set out [open $::env(VIEW_LEF) w]
-puts $out "# Written by make handoff-views from the routed block; do not edit."
+set view_target [expr {[info exists ::env(VIEW_TARGET)] ? $::env(VIEW_TARGET) : "handoff-views"}]
+puts $out "# Written by make $view_target from the routed block; do not edit."
 puts -nonewline $out $text
 close $out
 file delete $raw_abstract

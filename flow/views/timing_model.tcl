@@ -230,7 +230,8 @@ proc timing_group {name related capacitance side} {
 # Output timing groups and insertion values replaced, the rest kept as
 # extracted
 set out [open $::env(VIEW_LIBERTY) w]
-puts $out "/* Written by make handoff-views from the routed block; do not edit. */"
+set view_target [expr {[info exists ::env(VIEW_TARGET)] ? $::env(VIEW_TARGET) : "handoff-views"}]
+puts $out "/* Written by make $view_target from the routed block; do not edit. */"
 set pin ""
 set skipping 0
 set clock_pin ""
