@@ -427,6 +427,18 @@ package itria_model_pkg;
     endfunction
 
     // ========================================================================
+    // Pilot peak
+    // ========================================================================
+
+    // any of the eight 12-bit values with bits 11 and 10 apart
+    function automatic bit pilot_peak(logic [95:0] beat);
+        for (int k = 0; k < 2 * ANTENNAS; k++)
+            if (beat[12 * k + 11] != beat[12 * k + 10])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // ========================================================================
     // Coefficient table
     // ========================================================================
 
