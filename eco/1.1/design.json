@@ -66,7 +66,7 @@
       "+test=active_sets",
       "+test=partial",
       "+test=cinit",
-      "+test=scattered",
+      "+test=peak",
       "+test=busy_writes",
       "+test=round_sat",
       "+test=thresh_tie"
