@@ -1,6 +1,6 @@
 diff -ruN a/tb/itria_tb.sv b/tb/itria_tb.sv
 --- a/tb/itria_tb.sv	2026-12-21 07:40:27.045806513 +0000
-+++ b/tb/itria_tb.sv	2026-12-21 07:57:30.583864027 +0000
++++ b/tb/itria_tb.sv	2026-12-21 08:21:25.765351489 +0000
 @@ -18,7 +18,6 @@
      localparam int  SYMBOL_CYCLES_SPEC    = 17208;
      localparam int  ACCURACY_LSB          = 48;
@@ -310,7 +310,22 @@ diff -ruN a/tb/itria_tb.sv b/tb/itria_tb.sv
          // handshakes around a core reset
          if (core_reset_watch) begin
              longint edges;
-@@ -1525,6 +1680,8 @@
+@@ -1487,6 +1642,14 @@
+     // ========================================================================
+ 
+     task automatic finish_run();
++        logic [31:0] status;
++        bit          error;
++
++        // PEAK at the end of every run
++        peak_case = "end of the run";
++        apb_read(12'(4 * REG_STATUS), status, error);
++        peak_case = "";
++
+         // checks that could not run
+         if (llr_checked == 0)
+             fail("no LLR cycle was compared");
+@@ -1525,6 +1688,8 @@
          $display("%s: %0d stream cycles without a beat held to the cycle before", test_name, idle_checked);
          $display("%s: %0d pclk cycles of APB outputs judged, between transfers and at their ends", test_name, apb_idle_checked);
          $display("%s: %0d LLR cycles compared", test_name, llr_checked);
@@ -319,7 +334,7 @@ diff -ruN a/tb/itria_tb.sv b/tb/itria_tb.sv
          finished = 1'b1;
          if (error_count == 0)
              $display("BENCH PASS");
-@@ -1719,6 +1876,60 @@
+@@ -1719,6 +1884,60 @@
          write_reg(REG_CTRL, 32'd1);
      endtask
  
@@ -380,7 +395,7 @@ diff -ruN a/tb/itria_tb.sv b/tb/itria_tb.sv
      // random channel of port p over a range of groups
      function automatic void plant_range(pilot_symbol stim, int p, int first, int last, real magnitude, real slope);
          for (int grp = first; grp <= last && grp < stim.groups; grp++)
-@@ -2140,6 +2351,8 @@
+@@ -2140,6 +2359,8 @@
          stim.synthesize(rng, 6.0);
          stim.balanced = 1'b1;
          check_four_active(stim);
@@ -389,7 +404,7 @@ diff -ruN a/tb/itria_tb.sv b/tb/itria_tb.sv
          configure(cfg);
          sink_force = '{0, 0};
          void'(send(stim, 0));
-@@ -2148,9 +2361,20 @@
+@@ -2148,9 +2369,20 @@
          if (frame_index < 2 * RING_GROUPS * GROUP_BEATS)
              fail($sformatf("ingest stops after %0d beats with both sinks stalled, fewer than the %0d that two rings of %0d groups hold",
                             frame_index, 2 * RING_GROUPS * GROUP_BEATS, RING_GROUPS));
@@ -410,7 +425,7 @@ diff -ruN a/tb/itria_tb.sv b/tb/itria_tb.sv
  
          // Full-band symbols with every port active while both sinks stall at
          // random and for long spells, so that steps with two estimate writes
-@@ -3139,6 +3363,255 @@
+@@ -3139,6 +3371,255 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -666,7 +681,7 @@ diff -ruN a/tb/itria_tb.sv b/tb/itria_tb.sv
      // LLR bus through both resets
      // ------------------------------------------------------------------------
  
-@@ -3180,6 +3653,7 @@
+@@ -3180,6 +3661,7 @@
  
      initial begin : main
          void'($value$plusargs("test=%s", test_name));
@@ -674,7 +689,7 @@ diff -ruN a/tb/itria_tb.sv b/tb/itria_tb.sv
          if (!$value$plusargs("seed=%d", seed)) begin
              seed = 1;
              for (int k = 0; k < test_name.len(); k++)
-@@ -3213,10 +3687,13 @@
+@@ -3213,10 +3695,13 @@
                  run_llr();
              end
              "reset_apb":   run_reset_apb();
