@@ -98,6 +98,52 @@ built     = "build/itria_ce_1_1/views/itria_ce.lef"
 committed = "views/1.1/itria_ce_*.lib"
 built     = "build/itria_ce_1_1/views/itria_ce_*.lib"
 
+# Own checks of 1.1
+[[fault]]
+name    = "flag_left_out_of_chain_list"
+build   = "cp build/itria_ce/flow/results/asap7/itria_ce/base/scan_chains_final.txt build/itria_ce_1_1/final/scan_chains.txt"
+command = "make check-scan-1.1 THREADS=4"
+says    = "11 of 12 chains passed"
+needs   = [
+    "build/itria_ce/synth/itria_ce.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/1_2_yosys.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/2_floorplan.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/3_place.odb",
+    "build/itria_ce/place.def",
+    "build/itria_ce/place.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/4_cts.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/5_route.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/base/6_final.v",
+    "build/itria_ce/eco/SS.spef",
+    "build/itria_ce/eco/FF.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_1_fill.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco/6_final.v",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco_1_1/6_1_fill.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco_1_1/6_final.odb",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco_1_1/6_final.def",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco_1_1/6_final.gds",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco_1_1/6_final.spef",
+    "build/itria_ce/flow/results/asap7/itria_ce/eco_1_1/6_final.v",
+    "build/itria_ce/final/itria_ce.def",
+    "build/itria_ce/final/itria_ce.gds",
+    "build/itria_ce/final/itria_ce.spef",
+    "build/itria_ce/final/itria_ce.v",
+    "build/itria_ce/final.png",
+    "build/itria_ce_1_1/final/itria_ce.def",
+    "build/itria_ce_1_1/final/itria_ce.gds",
+    "build/itria_ce_1_1/final/itria_ce.spef",
+    "build/itria_ce_1_1/final/itria_ce.v",
+    "build/itria_ce_1_1/final.png",
+]
+
 # Netlist structure
 [[allow]]
 what   = "constant_output"
