@@ -212,7 +212,7 @@ the function and in the ECO are listed below.
 |     | u_seq.ack_error in clk, not the read |          |                                      |                        |
 |     | data in pclk.                        |          |                                      |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
-| E3  | A flag on output saturation is never | Serious  | The flag detects pilot peaks in the  | testbench checks       |
+| E3  | A flag on output saturation is never | Serious  | The flag detects pilot peaks in the  | peak, testbench checks |
 |     | set with the least-squares table     |          | input register of ingest (a value of | against the model,     |
 |     | that software loads. The six weights |          | at least 1024 or at most -1025),     | with pilots just below |
 |     | of a tone sum to about 290 in        |          | where gain control can act and the   | and at the bound, per  |
@@ -241,7 +241,8 @@ the function and in the ECO are listed below.
 ===========
 
 Single names such as workload or reset_core are runs of the self-checking
-testbench. The four-state reset simulation, the scan shift simulation, the
+testbench. The testbench of 1.1 runs scattered inside active_sets, and its
+run peak takes the place of scattered. The four-state reset simulation, the scan shift simulation, the
 clock tree check and the pair boundary timing comparison are the project's
 own scripts. signoff ir is the static IR check of the sign-off command, run
 with its sources at the crossings with the M8 straps (floorplan and

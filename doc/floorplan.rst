@@ -578,3 +578,59 @@ In run r16 nothing fails at the sign-off parasitics (setup +23.6 ps, hold
 +8.7 ps) and the edit list is empty, so the routed database passes through
 unchanged. A trial edit of three nets on the spares of cluster 0 was
 applied and routed in 25 s.
+
+9.3 Release 1.1
+---------------
+
+Release 1.1 adds the pilot peak flag (ITRIA-CE specification, section 6.1)
+by an ECO on the spare cells of the 1.0 layout. Its 121 edits, written by
+hand on the 1.0 netlist, are kept in eco/1.1/edits.txt, and the synthesis
+of the patched RTL serves only as the reference of the equivalence
+checks. The stage of 1.1 starts from the final database of 1.0, applies
+the edits, rips up the touched nets and routes them again, and fails if
+any cell is added, removed, resized or moved. It then walks every scan
+chain from its input to its output and writes the chain list of 1.1.
+
+The edits use 27 spares in the six clusters nearest ingest and the
+sequencer, listed below. A tap is a net of the 1.0 netlist, and its
+distance is from the driving pin to the cluster centre (``make
+eco-count-1.1``).
+
+=======  ==============================  ==============================  ==========
+Cluster  Spares used                     Taps                            Distance
+=======  ==============================  ==============================  ==========
+00       XOR2, two NOR2, AOI21           antenna 0, bits 11:10 of I, Q   24 to 28 um
+01       XOR2, two NOR2, AOI21, NAND2    antenna 1, bits 11:10 of I, Q   21 to 27 um
+02       XOR2, two NOR2, AOI21           antenna 2, bits 11:10 of I, Q   26 to 30 um
+03       XOR2, two NOR2, AOI21, NAND2    antenna 3, bits 11:10 of I, Q   11 to 21 um
+04       SDFH, AO22, OAI21, two NOR2     beat valid, core reset, scan    2 to 13 um
+05       AO22, two NAND2, NOR2           STATUS decode, write, read      6 to 21 um
+=======  ==============================  ==============================  ==========
+
+Each antenna's cluster flags a value whose bits 11 and 10 differ, and the
+NAND2 of clusters 01 and 03 joins two antennas each. Cluster 04 holds the
+flag, the spare SDFHx1 on clk, whose next state is set by a beat with a
+peak and kept unless a STATUS write clears it. Cluster 05 decodes the
+clear and drives the read term of ``ack_rdata[1]``. Three pins of the 1.0
+logic were moved: the scan input of ``u_solver.written[0]`` now follows
+the flag, the read multiplexer of bit 1 takes the flag's term in place of
+a constant, and the STATUS term of the error decode is tied low.
+
+The flag follows ``rst_held`` in chain 5, which is on the same clock tree
+leaf, so chain 5 grows from 962 to 963 flops and the clock tree is not
+changed. Run r19 rerouted 65 nets, with no DRC: the 27 new nets, the 26
+nets of 1.0 that gained or lost a pin, and the 12 tie nets of the six
+clusters. The worst paths through the new logic are listed below, timed
+on the sign-off parasitics of r19 (``make report-eco-paths-1.1``).
+
+=====  ======  ==============  ==========  ============================================
+Mode   Check   Corner          Slack (ps)  Path
+=====  ======  ==============  ==========  ============================================
+func   setup   SS              +195.8      request address (pclk) to flag D, max delay
+func   setup   SS              +284.3      request synchroniser to ``ack_rdata[1]``
+func   hold    FF              +16.3       ``rst_held`` to flag SI
+shift  setup   SS              +195.8      request address (pclk) to flag D, max delay
+shift  hold    FF              +16.3       ``rst_held`` to flag SI
+=====  ======  ==============  ==========  ============================================
+
+No new path needed a hold buffer, so the spare BUFx4 cells are unused.

@@ -456,3 +456,55 @@ scan_mode are untimed in both timings, so they are not compared.
 The clock-to-output arcs and the insertion of the views are measured on
 the derated block, since the router's own model leaves the derate out of
 them. Output slews were measured at zero clock slew only.
+
+11. Release 1.1
+===============
+
+Release 1.1 adds the pilot peak flag, ``STATUS.PEAK``, to release 1.0
+(ITRIA-CE specification, section 6.1). The block is placed, powered,
+clocked and reset exactly as in release 1.0, and sections 1 to 10 hold for
+both releases. The differences that the chip team sees are listed below.
+
+=====================  =================================  =====================================
+Item                   Release 1.0                        Release 1.1
+=====================  =================================  =====================================
+STATUS bit 1           reads 0                            PEAK, cleared by writing 1
+                                                          (ITRIA-CE interface, section 2.1)
+STATUS write           ends with apb_pslverr, no effect   ends without error, clears PEAK where
+                                                          bit 1 is 1, changes nothing else
+Scan chain 5           962 flops, does not invert         963 flops, inverts
+Scan flops in total    10,662                             10,663
+Views                  ``views/``                         ``views/1.1/``
+=====================  =================================  =====================================
+
+Software that tests BUSY must mask bit 1 of STATUS. Software that counted
+on the error of a STATUS write must be changed, since the write now
+succeeds. The core reset clears PEAK and the APB reset keeps it
+(section 4).
+
+The change was made on the spare cells in metal only. The outline, the
+pins and their order, the feed points and every placed cell are those of
+1.0, so the floorplan of the chip needs no change. The flag is a spare
+scan flop inserted in chain 5, after a flop of the same clock tree leaf.
+The scan chain list of 1.1 is written by ``make finish-1.1`` to
+``build/itria_ce_1_1/final/scan_chains.txt``, and test patterns must be
+generated again from it, because chain 5 is one flop longer and now of odd
+length.
+
+The LEF abstract of 1.1 equals that of 1.0 apart from its first line. The
+Liberty views of 1.1 have the same pins and arcs as those of 1.0, and the
+largest change of any timing value is listed below for each corner (``make
+compare-views-1.1``, views of the 1.1 layout of run r19). No arc moved by
+as much as 0.5 ps, so timing on the 1.0 views stays valid within that
+margin.
+
+======  ====================  =====================================
+Corner  Largest change (ps)   Arc
+======  ====================  =====================================
+SS      0.38                  pil_data[67] setup to clk, rising
+TT      0.25                  pil_data[67] setup to clk, rising
+FF      0.19                  pil_data[67] setup to clk, falling
+======  ====================  =====================================
+
+The pin capacitances changed by at most 0.016 fF (scan_out[7]), and the
+clock pin capacitance by 0.005 fF.
