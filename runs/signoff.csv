@@ -13,3 +13,17 @@ itria_ce,setup_slack_ns,0.023571
 itria_ce,synth_cells,41477
 itria_ce,timed_endpoints,45271
 itria_ce,wire_length_um,389916
+itria_ce-1.1,bench_symbol_cycles,17206
+itria_ce-1.1,cell_area_um2,8128.95
+itria_ce-1.1,core_area_um2,21228.5
+itria_ce-1.1,die_area_um2,21940
+itria_ce-1.1,excepted_endpoints,856
+itria_ce-1.1,exceptions,16
+itria_ce-1.1,hold_slack_ns,0.008681
+itria_ce-1.1,max_delays_ns,10.8138
+itria_ce-1.1,period_ns,0.8138
+itria_ce-1.1,power_mw,72.146
+itria_ce-1.1,setup_slack_ns,0.023571
+itria_ce-1.1,synth_cells,41212
+itria_ce-1.1,timed_endpoints,45275
+itria_ce-1.1,wire_length_um,390562

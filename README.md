@@ -27,63 +27,92 @@ The RTL is frozen at commit eeb1e3e (ten lanes). The layout carries 456
 spare cells in 38 clusters, its scan chains are ordered by clock tree leaf,
 and the flow ends in an ECO stage on the routed database
 (`doc/floorplan.rst`, section 9). The LEF abstract and the Liberty views
-at SS, TT and FF are kept in `views/`.
+at SS, TT and FF are kept in `views/`, and those of release 1.1 in
+`views/1.1/`.
+
+The releases are listed below. Neither is signed off: both end on the
+mutant draw over all modules alone, which catches 25 of 30 against a bar
+of 26.
+
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 8211be1 | r18 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | first release |
+| 1.1 | not yet released | r19 (sign-off, recorded) | SIGNOFF OPEN, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
+
+Release 1.1 (`doc/specification.rst`, section 6.1) keeps the RTL and the
+build of 1.0 and adds its own RTL and testbench patches (`eco/1.1/`), a
+hand-written edit list on the spare cells of the 1.0 netlist, an ECO
+stage that applies it to the final database of 1.0 and routes only the
+touched nets, and its own sign-off configuration
+(`signoff/itria_ce_1_1.toml`), whose [frozen] table keeps the ports, pins,
+pin order, outline, base layers and clock tree of 1.0 and allows no cell
+added, removed, moved or resized. What changed for the chip team is in
+`doc/integration.rst`, section 11.
 
 `make signoff` from a fresh clone of commit cefb744 with an empty build
-(run r17, 69 minutes on 8 threads) rebuilt the layout of r16 byte for
-byte, passed all nine of its steps and ended **SIGNOFF OPEN**: 29 checks
-pass, the die-area goal is met, and the one open item is the mutant draw
-over all modules, which catches 25 of 30 against a bar of 26
-(`tb/pending`). The block is therefore **not signed off**. Every own check
-passes. The figures below come from that run and its layout, recorded in
-`runs/signoff.csv`.
+(run r17, 69 minutes on 8 threads) rebuilt the 1.0 layout of r16 byte for
+byte and ended **SIGNOFF OPEN** on the mutant draw alone. Its release run
+(r18, on commit 8211be1) ended SIGNOFF FAIL on the same draw, since a
+release allows nothing open.
 
-**Release 1.0 is commit 8211be1 (tag v1.0), and it is not signed off.**
-Its release run (r18, `make signoff SIGNOFF_FLAGS=--release` from a fresh
-clone) rebuilt the same layout and ended SIGNOFF FAIL: 30 checks pass, the
-record check finds the figures of r17, and the mutant draw (25 of 30, bar
-26) fails, since a release allows nothing open. The open items below
-stay with 1.0.
+The sign-off of 1.1 (run r19, `--record` on commit 1f51982, after a build
+from empty that rebuilt 1.0 and its views byte for byte) passed 30 checks,
+frozen, equivalence, rtl, timing in both modes, gate-level simulation and
+the goals of no cell added, removed, moved or resized among them, and
+ended **SIGNOFF OPEN** on the same mutant draw. Every own check of 1.1
+passed (`runs/r19_release_1_1_eco.rst`).
 
 Figures through the memories rest on the typical-only SRAM models and are
-estimates.
+estimates. The figures of 1.0 come from run r17 on commit cefb744, the
+same layout as the release run r18, and those of 1.1 from run r19.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.0 (r17) | 1.1 (r19) |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +23.6 ps | r17 |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.7 ps (FF), +27.1 ps (SS) | r17 |
-| Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps setup, +8.7 ps hold | r17 |
-| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | r17 |
-| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | r17 |
-| Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | bench workload |
-| SLVT share | <= 32% of cells | 8.7% | r17 |
-| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS, fed at the 121 and 132 M8 crossings | r17 |
-| Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um, core aspect 1.45) | r17 |
-| Router and deck DRC, LVS | 0 | 0, pass | r17 |
-| LLR pins abut, south matches north | every pin | 265 of 265, on the LEF in `views/` | r17 |
-| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst (scan_in[3], hold at SS), APB within 0.5 ps | r17 |
-| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | r17 |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | r17 |
-| Spare cells | about 1% of placed cells | 456 in 38 clusters (1.00% of 45,644) | r17 |
-| Cells | planned 48,000 placed | 41,477 synthesised, 45,644 placed (46,176 with spares), 49,734 final | r16, r17 |
-| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | r17 |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +23.6 ps | +23.6 ps |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.7 ps |
+| New logic of 1.1, setup at SS and hold at FF | slack >= 0 | | +195.8 ps, +16.3 ps |
+| Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps, +8.7 ps | +195.8 ps (flag D), +8.7 ps |
+| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | 239 ps (own check), 223 ps mean (sign-off) |
+| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | 30 ps (own check) |
+| Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | 17,206 cycles |
+| SLVT share | <= 32% of cells | 8.7% | 8.7% |
+| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS | 0.88% VDD, 0.87% VSS |
+| Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um) | 21,940 um2, the same outline |
+| Cells added, removed, moved, resized against 1.0 | 0 each | | 0, 0, 0, 0 (30 cells rewired, 65 nets rerouted) |
+| Router and deck DRC, LVS | 0 | 0, pass | 0, pass |
+| LLR pins abut, south matches north | every pin | 265 of 265 | 265 of 265 |
+| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst | 3.3 ps worst (scan_in[3], hold at SS) |
+| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | 99.8%, 99.0% |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | **25 of 30** (open), 20 of 20 |
+| Spare cells | about 1% of placed cells | 456 in 38 clusters | 429 free, 27 used in clusters 00 to 05 |
+| Cells | planned 48,000 placed | 41,477 synthesised, 49,734 final | 41,212 synthesised (reference only), 49,734 final |
+| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | 72.2 mW as reported (estimate) |
 
 Open:
 
-- Mutants over all modules: 25 of 30 caught, one under the bar. Four
-  survivors stop at the sign-off command's fixed proof limits (20 s and
-  16 s of CPU, the same at patience 3 and 30), and no output differs in
-  any cycle of the twelve runs with any of the five (r14). The fifth
+- Mutants over all modules: 25 of 30 caught, one under the bar, in both
+  releases. Four survivors stop at the sign-off command's fixed proof
+  limits (20 s of CPU for the output proof, 16 s for the set-aside
+  analysis, the same at patience 3 and 30), and no output differs in any
+  cycle of the twelve runs with any of the five (r14). The fifth
   (`sh_noise` loaded when no symbol fires) changes state only from a start
   without reset with NPRB at 0, a value the register refuses. The row in
-  `tb/pending` starts with `tool:` and gives each cause.
+  `tb/pending` starts with `tool:` and gives each cause. It was tried again
+  on sign-off command 1.6d in r19, with the same five survivors at the
+  same limits.
+- The same draw over all modules of 1.1 (the patched RTL) catches the
+  same 25 of 30 with the same survivors, none of them in the peak flag, and
+  stands as a `tool:` row of its own in `tb/pending`. Six mutants made by
+  hand in the new logic were each caught by the 1.1 testbench (r19).
 - The sign-off power figure counts each memory twice, in its Liberty view
   and in the statement of work's figure that the locked limits add
   (`doc/integration.rst`, section 7).
 - Hold at FF has 8.7 ps of slack, 0.1 ps under r11, on a shift hop into
-  ingest's Gold register across a clock gate (r16).
+  ingest's Gold register across a clock gate (r16). Release 1.1 leaves
+  that path as it is.
 - The sign-off equivalence and rtl checks compare functional mode only
-  (scan held off).
+  (scan held off). The scan chains of 1.1, the flag included, are checked
+  by the own shift check on the final netlist.
 
 ## Building
 
@@ -93,12 +122,15 @@ ASAP7 platform, Verilator and OpenSTA.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench with coverage and mutants, pilot buffer port check, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
+| `make ci` | the test command: testbenches of 1.0 and 1.1 with coverage and mutants, pilot buffer port check, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
 | `make place`, `make finish` | the flow to placement, or on through routing, extraction and the ECO stage to GDS, netlist and SPEF in `build/itria_ce/final` |
 | `make eco` | the ECO stage alone: repairs what fails at the sign-off parasitics and applies the edits in `eco/edits.txt` |
 | `make views`, `make handoff-views` | LEF abstract and Liberty views at SS, TT and FF in `build/itria_ce/views`, and copied into `views/` |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and every own check; `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off command |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command on both releases and every own check; `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off command, and `SIGNOFF_FLAGS_1_1` to its run on 1.1 |
 | `make units-picture` | the unit picture above, from the routed DEF |
+| `make finish-1.1`, `make handoff-views-1.1` | release 1.1: the patched copies, the reference synthesis, the ECO on the final database of 1.0, and its GDS, netlist, SPEF, chain list and views |
+| `make check-function-1.1` | the testbench of 1.1, with coverage and mutants (`MUTANTS=1`), on the patched copies |
+| `make eco-count-1.1`, `make report-eco-paths-1.1`, `make compare-views-1.1` | the spares and taps of the 1.1 edits, the worst paths through the new logic, and the Liberty arcs of 1.1 against 1.0 |
 
 `.ci/run` installs what a fresh machine lacks and runs `make ci`.
 
@@ -109,8 +141,8 @@ ASAP7 platform, Verilator and OpenSTA.
 | `doc/` | specification, interface, floorplan and clocking, design review, integration notes |
 | `rtl/`, `model/`, `tb/` | RTL, reference model and memory models, testbench |
 | `constraints/`, `flow/`, `tools/` | constraints by mode, layout scripts, tool command lines |
-| `eco/` | netlist edits on the spare cells for the ECO stage |
-| `views/` | LEF abstract and Liberty views at SS, TT and FF, as handed off |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | netlist edits on the spare cells for the ECO stage, and the RTL and testbench patches and edits of release 1.1 in `eco/1.1/` |
+| `views/` | LEF abstract and Liberty views at SS, TT and FF, as handed off, and those of 1.1 in `views/1.1/` |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, pending items |
 | `tests/` | own checks: floorplan and spares, scan shift, reset, pilot buffer port, clock tree, abutment, pair timing, and the faults that each must catch |
 | `runs/` | run table and records |
