@@ -245,6 +245,12 @@ units-picture: flow/units_picture.py
 	@test -s $(FINAL)/$(DESIGN).def || { echo "units-picture: $(FINAL)/$(DESIGN).def is missing; run make finish"; exit 1; }
 	$(PICTURE_PYTHON) flow/units_picture.py $(FINAL)/$(DESIGN).def $(UNITS_PICTURE) $(UNITS_WIDTH) $(UNITS_LEFS)
 
+# The spares, base cells and nets that the 1.1 edits touch, on the 1.1 layout
+.PHONY: eco-picture-1.1
+eco-picture-1.1: flow/eco_picture.py flow/units_picture.py
+	@test -s $(R11_FINAL)/$(DESIGN).def || { echo "eco-picture-1.1: $(R11_FINAL)/$(DESIGN).def is missing; run make finish-1.1"; exit 1; }
+	$(PICTURE_PYTHON) flow/eco_picture.py $(R11_FINAL)/$(DESIGN).def $(R11_EDITS) doc/eco_1_1.png 600 $(UNITS_LEFS)
+
 # ============================================================================
 # Feed points of the sign-off IR check
 # ============================================================================

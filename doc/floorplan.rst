@@ -634,3 +634,5 @@ shift  hold    FF              +16.3       ``rst_held`` to flag SI
 =====  ======  ==============  ==========  ============================================
 
 No new path needed a hold buffer, so the spare BUFx4 cells are unused.
+``make eco-picture-1.1`` draws the edited cells and their wires on the 1.1
+layout (``doc/eco_1_1.png``).

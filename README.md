@@ -49,6 +49,14 @@ pin order, outline, base layers and clock tree of 1.0 and allows no cell
 added, removed, moved or resized. What changed for the chip team is in
 `doc/integration.rst`, section 11.
 
+<img src="doc/eco_1_1.png" alt="The spare cells and nets of the 1.1 ECO on the west edge of the routed block" width="240">
+
+The west strip of the 1.1 layout, beside the pilot buffers, drawn by
+`make eco-picture-1.1`. The 27 spare cells that the edits use are red, the
+three 1.0 cells whose pins moved are blue, and the wires of the nets that
+the edits name are dark grey. The flag flip-flop is marked PEAK. Unused
+spares are pale red.
+
 `make signoff` from a fresh clone of commit cefb744 with an empty build
 (run r17, 69 minutes on 8 threads) rebuilt the 1.0 layout of r16 byte for
 byte and ended **SIGNOFF OPEN** on the mutant draw alone. Its release run
