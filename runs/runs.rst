@@ -30,12 +30,13 @@ r16   828227e     timing        +23.6   0      +8.7    ..        ..     8,129   
 r17   cefb744     sign-off      +23.6   0      +8.7    4         0      8,129     r17_closing_signoff.rst
 r18   8211be1     release       +23.6   0      +8.7    4         0      8,129     r18_release.rst
 r19   1f51982     1.1 sign-off  +23.6   0      +8.7    4         0      8,129     r19_release_1_1_eco.rst
+r20   38b08da     1.1 release   +23.6   0      +8.7    4         0      8,129     r20_release_1_1.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
 macros add 4,604.7 um2 in every run. Runs r01 to r08 are of the eight-lane
-design, and r09 on of the ten-lane design. Run r19 is of release 1.1, the
-1.0 layout with the metal-only ECO of the pilot peak flag. The synthesis slack of r01 and
-r09 is the layout estimate of synthesis, and the overflow of r10 and r11
-counts tracks over the adjusted capacity of global route on gcell edges
-that still had free tracks.
+design, and r09 on of the ten-lane design. Runs r19 and r20 are of release
+1.1, the 1.0 layout with the metal-only ECO of the pilot peak flag. The
+synthesis slack of r01 and r09 is the layout estimate of synthesis, and
+the overflow of r10 and r11 counts tracks over the adjusted capacity of
+global route on gcell edges that still had free tracks.

@@ -37,7 +37,7 @@ of 26.
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 8211be1 | r18 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | first release |
-| 1.1 | not yet released | r19 (sign-off, recorded) | SIGNOFF OPEN, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
+| 1.1 | 38b08da | r20 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
 
 Release 1.1 (`doc/specification.rst`, section 6.1) keeps the RTL and the
 build of 1.0 and adds its own RTL and testbench patches (`eco/1.1/`), a
@@ -70,6 +70,15 @@ the goals of no cell added, removed, moved or resized among them, and
 ended **SIGNOFF OPEN** on the same mutant draw. Every own check of 1.1
 passed (`runs/r19_release_1_1_eco.rst`).
 
+**Release 1.1 is commit 38b08da, and it is not signed off.** Its release
+run (r20, `make signoff THREADS=8 SIGNOFF_FLAGS_1_1=--release` from a
+fresh clone, 110 minutes) rebuilt both layouts byte for byte and ran both
+configurations and every own check. On 1.1, 31 checks passed, frozen,
+equivalence, rtl, timing in both modes, goals and the record of r19 among
+them, and the mutant draw failed under the release bars. On 1.0 it ended
+SIGNOFF OPEN with the record of r17 passing (`runs/r20_release_1_1.rst`).
+The later commits add the ECO picture and the records of r20.
+
 Figures through the memories rest on the typical-only SRAM models and are
 estimates. The figures of 1.0 come from run r17 on commit cefb744, the
 same layout as the release run r18, and those of 1.1 from run r19.
@@ -94,7 +103,7 @@ same layout as the release run r18, and those of 1.1 from run r19.
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | **25 of 30** (open), 20 of 20 |
 | Spare cells | about 1% of placed cells | 456 in 38 clusters | 429 free, 27 used in clusters 00 to 05 |
 | Cells | planned 48,000 placed | 41,477 synthesised, 49,734 final | 41,212 synthesised (reference only), 49,734 final |
-| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | 72.2 mW as reported (estimate) |
+| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | 72.1 mW as reported (estimate) |
 
 Open:
 
@@ -112,6 +121,13 @@ Open:
   same 25 of 30 with the same survivors, none of them in the peak flag, and
   stands as a `tool:` row of its own in `tb/pending`. Six mutants made by
   hand in the new logic were each caught by the 1.1 testbench (r19).
+- Limits of the 1.1 checks (r19): the testbench checks that expect PEAK
+  at 0 cannot fail on the 1.0 RTL, which reads bit 1 as 0; a peak beat on
+  the edge where rst_n falls and presetn in the setup phase of a clear are
+  not driven; the four-state reset check runs on the patched RTL, not on
+  the 1.1 netlist; and the own report of the paths through the new logic
+  finds no pclk path to the flag in shift mode, where the sign-off timing
+  gives +195.8 ps, so the sign-off figure is used.
 - The sign-off power figure counts each memory twice, in its Liberty view
   and in the statement of work's figure that the locked limits add
   (`doc/integration.rst`, section 7).
