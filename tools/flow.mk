@@ -28,8 +28,14 @@ endef
 # takes the place of the flow's own tree options.
 LAYOUT_CTS_ARGS := -max_skew 40
 
+# Each release lays out in a build folder and flow variant of its own, with
+# the settings file that it names.
+LAYOUT_CONFIG  ?= flow/config.mk
+LAYOUT_VARIANT ?= base
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
+            FLOW_VARIANT=$(LAYOUT_VARIANT) \
             WORK_HOME=$(FLOW_WORK) \
             OPENROAD_EXE=$(LAYOUT_TOOL) \
             NUM_CORES=$(THREADS) \
