@@ -6,8 +6,8 @@ DESIGN    := itria_ce
 BUILD     := $(CURDIR)/build/$(DESIGN)
 STAMPS    := $(BUILD)/stamps
 FLOW_WORK := $(BUILD)/flow
-RESULTS   := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
-REPORTS   := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+RESULTS    = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(LAYOUT_VARIANT)
+REPORTS    = $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(LAYOUT_VARIANT)
 FINAL     := $(BUILD)/final
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -26,9 +26,10 @@ FUNC_SDC  := constraints/itria_ce_func.sdc
 SYNTH_NETLIST   := $(BUILD)/synth/$(DESIGN).v
 SYNTH_INPUTS    := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/wire_rc.tcl \
-                   flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(wildcard flow/scan_stitch.tcl) flow/spares.tcl
-CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.tcl flow/scan_order.tcl
+                   flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl) \
+                   $(filter-out flow/config.mk,$(LAYOUT_CONFIG))
+PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(wildcard flow/scan_stitch.tcl) flow/spares.tcl $(PLACE_HOOKS)
+CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.tcl flow/scan_order.tcl $(CTS_HOOKS)
 ROUTE_INPUTS     = $(STAMPS)/cts.sha flow/route.tcl
 FINISH_INPUTS    = $(STAMPS)/route.sha flow/final_rc.tcl flow/final_report.tcl
 
@@ -454,6 +455,54 @@ $(R11_VIEWS)/$(DESIGN).lef: $(R11_RESULTS)/6_final.def flow/views/abstract.tcl
 
 $(R11_VIEWS)/$(DESIGN)_%.lib: $(R11_RESULTS)/6_final.def $(VIEW_SDC) flow/views/timing_model.tcl $(VIEW_TIMER_SETTINGS)
 	$(call write_timing_view,$*,$(VIEW_SDC),$@,$(R11_VARIANT))
+
+# ============================================================================
+# Release 1.2: power recovery, a new layout of the 1.1 design
+# ============================================================================
+
+# The RTL of 1.2 is the patched copy of 1.1 with the patch of revision/1.2.
+# Its layout runs the whole flow of 1.0, from synthesis to the ECO stage and
+# the views, in a build folder and flow variant of its own, so that 1.0 and
+# 1.1 rebuild unchanged.
+R12          := $(CURDIR)/build/$(DESIGN)_1_2
+R12_SOURCE   := $(R12)/source
+R12_PATCHES  := revision/1.2/rtl.patch
+R12_RTL      := $(patsubst rtl/%,$(R12_SOURCE)/rtl/%,$(RTL_FILES))
+R12_VARIANT  := rev_1_2
+R12_LAYOUT   := flow/config_1_2.mk
+R12_FINAL    := $(R12)/final
+R12_HANDOFF  := views/1.2
+R12_CONFIG   := signoff/$(DESIGN)_1_2.toml
+R12_PLACE    := flow/memory_gates.tcl
+R12_CTS      := flow/cts_1_2.tcl
+R12_TARGETS  := synth floorplan place cts route eco finish views handoff-views
+
+R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12) RTL_FILES="$(R12_RTL)" \
+           LAYOUT_VARIANT=$(R12_VARIANT) LAYOUT_CONFIG=$(R12_LAYOUT) PLACE_HOOKS=$(R12_PLACE) CTS_HOOKS=$(R12_CTS) \
+           HANDOFF=$(R12_HANDOFF) SIGNOFF_CONFIG=$(R12_CONFIG) VIEW_TARGET=handoff-views-1.2
+
+.PHONY: source-1.2 $(addsuffix -1.2,$(R12_TARGETS))
+
+# Patched copies: the 1.1 patches first, then that of 1.2
+source-1.2: $(R12_SOURCE)/patched
+
+$(STAMPS)/source_1_2.sha: FORCE
+	$(call refresh_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*)) $(R11_PATCHES) $(R12_PATCHES))
+
+$(R12_SOURCE)/patched: $(STAMPS)/source_1_2.sha
+	rm -rf $(R12_SOURCE)
+	mkdir -p $(R12_SOURCE)
+	cp -r rtl tb $(R12_SOURCE)/
+	for patch_file in $(R11_PATCHES) $(R12_PATCHES); do \
+	    patch -d $(R12_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch_file || exit 1; \
+	done
+	touch $@
+
+$(R12_RTL): $(R12_SOURCE)/patched
+
+# Each stage of 1.2 is the stage of 1.0 on the 1.2 build
+$(addsuffix -1.2,$(R12_TARGETS)): $(R12_SOURCE)/patched
+	+$(R12_MAKE) $(@:-1.2=)
 
 # ============================================================================
 # Checks and continuous integration
