@@ -231,3 +231,45 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 doc/layout.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	LAYOUT_WIDTH=420 $(call draw_layout,flow/picture.tcl,$<,$(BUILD)/layout.png)
 	cp $(BUILD)/layout.png $@
+
+# ============================================================================
+# Release 1.2: port traces against 1.1
+# ============================================================================
+
+include tests/trace/trace.mk
+
+# ============================================================================
+# Power by unit and class, and the idle figure
+# ============================================================================
+
+# The tables read the instance table of a sign-off power check, so the
+# whole-run tables need signoff-run-1.1 or signoff-run-1.2 first. The idle
+# runs are the power check alone, on the window of the configuration.
+IDLE_CONFIG := signoff/$(DESIGN)_idle.toml
+R12_CHECKS  := $(R12)/checks
+
+.PHONY: power-table-1.1 power-table-1.2 power-idle-1.1 power-idle-1.2
+
+# $(1) power check folder, $(2) routed netlist, $(3) output
+define power_table
+	python3 flow/power_table.py $(1)/power/instances.tsv $(2) $(3) $(1)/report.json
+endef
+
+power-table-1.1: flow/power_table.py
+	$(call power_table,$(R11_CHECKS)/signoff,$(R11_FINAL)/$(DESIGN).v,$(R11_CHECKS)/power_table.rst)
+
+power-table-1.2: flow/power_table.py
+	$(call power_table,$(R12_CHECKS)/signoff,$(R12_FINAL)/$(DESIGN).v,$(R12_CHECKS)/power_table.rst)
+
+# $(1) release folder under build, $(2) design json, $(3) output folder
+define power_idle
+	signoff run $(IDLE_CONFIG) -D design=$(2) -D layout=build/$(1)/final -D synth=build/$(1)/synth/$(DESIGN).v \
+	    --only power -j $(THREADS) --out $(3)
+	$(call power_table,$(3),build/$(1)/final/$(DESIGN).v,$(3)/power_table.rst)
+endef
+
+power-idle-1.1: finish-1.1 $(R11_SOURCE)/patched flow/power_table.py
+	$(call power_idle,$(DESIGN)_1_1,eco/1.1/design.json,$(R11_CHECKS)/idle)
+
+power-idle-1.2: finish-1.2 $(R12_SOURCE)/patched flow/power_table.py
+	$(call power_idle,$(DESIGN)_1_2,revision/1.2/design.json,$(R12_CHECKS)/idle)
