@@ -20,6 +20,7 @@ def fail(message):
 def read_view(path):
     arcs = {}
     pin = related = kind = None
+    condition = ""
     values = None
     with open(path) as view:
         for number, line in enumerate(view, 1):
@@ -31,6 +32,16 @@ def read_view(path):
             found = re.match(r"^\s*capacitance : ([-0-9.e]+);", line)
             if found and pin:
                 arcs[(pin, "capacitance", "", "")] = [float(found.group(1))]
+                continue
+            # The early and late groups of an arc differ by the early one's
+            # sdf_cond alone, and a clock tree path group has no related pin.
+            if re.match(r"^\s*timing\(\)", line):
+                related = ""
+                condition = ""
+                continue
+            found = re.match(r'^\s*sdf_cond : "([^"]*)";', line)
+            if found:
+                condition = f"sdf_cond {found.group(1)}"
                 continue
             found = re.match(r'^\s*related_pin : "([^"]+)";', line)
             if found:
@@ -51,7 +62,7 @@ def read_view(path):
             if values is not None:
                 values += [float(item) for item in re.findall(r"-?[0-9][0-9.e+-]*", line.split("values(")[-1])]
                 if line.rstrip().endswith(");"):
-                    arcs[(pin, f"{related} {kind}", table, "")] = values
+                    arcs[(pin, f"{related} {kind}".strip(), table, condition)] = values
                     values = None
     if not arcs:
         fail(f"{path}: no pins read")
@@ -78,7 +89,7 @@ def main():
     moved = []
     for key in sorted(set(base) & set(new)):
         if base[key] is None or new[key] is None or len(base[key]) != len(new[key]):
-            fail(f"{key[0]} {key[1]} {key[2]}: tables differ in shape")
+            fail(f"{' '.join(key).strip()}: tables differ in shape")
         change = max(abs(a - b) for a, b in zip(base[key], new[key]))
         group = (port_group(key[0]), "capacitance" if key[1] == "capacitance" else "timing")
         if change > worst.get(group, (-1.0, None))[0]:
@@ -89,14 +100,16 @@ def main():
     print(f"arcs compared: {len(set(base) & set(new))}, only in base: {len(only_base)}, "
           f"only in new: {len(only_new)}")
     for key in only_base + only_new:
-        print(f"  {'removed' if key in only_base else 'added'}: {key[0]} {key[1]} {key[2]}")
+        print(f"  {'removed' if key in only_base else 'added'}: {' '.join(key).strip()}")
     print("largest change by port group (ps or fF):")
     for group in sorted(worst):
         change, key = worst[group]
-        print(f"  {group[0]:<20} {group[1]:<12} {change:8.3f}  {key[0]} {key[1]} {key[2]}")
+        print(f"  {group[0]:<20} {group[1]:<12} {change:8.3f}  {' '.join(key).strip()}")
     print(f"timing arcs that moved by more than {threshold} ps: {len(moved)}")
     for change, key in sorted(moved, reverse=True):
-        print(f"  {change:8.3f}  {key[0]} {key[1]} {key[2]}")
+        print(f"  {change:8.3f}  {' '.join(key).strip()}")
+    if moved or only_base or only_new:
+        fail(f"{len(moved)} arcs moved by more than {threshold} ps, {len(only_base) + len(only_new)} are in one view only")
 
 
 main()

@@ -16,8 +16,9 @@ PLACED_NETLIST := $(BUILD)/place.v
 
 # Every step runs, even after a failure, and the table at the end gives each
 # result and time.
-CI_STEPS := check-function check-function-1.1 check-pilot-port check-place check-equivalence check-early \
-            check-floorplan check-scan check-reset
+CI_STEPS := check-bench check-bench-1.1 check-function-1.2 check-pilot-port-1.2 check-trace-1.2 \
+            check-place-1.2 check-equivalence-1.2 check-early-1.2 check-floorplan-1.2 check-scan-1.2 \
+            check-reset-1.2
 
 ci:
 	@mkdir -p $(CHECKS)
@@ -45,6 +46,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CHECKS)/function
+
+# The testbench alone, for the releases that CI no longer builds
+check-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CHECKS)/bench
 
 # ============================================================================
 # Flow through placement
@@ -114,18 +119,23 @@ check-scan-final: finish
 SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floorplan check-reset \
                  check-abutment check-pair check-equivalence \
                  check-feeds-1.1 signoff-run-1.1 check-clock-1.1 check-scan-1.1 check-reset-1.1 \
-                 check-abutment-1.1 check-pair-1.1
+                 check-abutment-1.1 check-pair-1.1 \
+                 check-feeds-1.2 signoff-run-1.2 check-clock-1.2 check-scan-final-1.2 check-floorplan-1.2 \
+                 check-reset-1.2 check-abutment-1.2 check-pair-1.2 check-equivalence-1.2 \
+                 check-trace-1.2 check-trace-1.2-fault check-proof-1.2 check-proof-1.2-fault \
+                 check-arrival-1.2 compare-views-1.2
 
 # The faults of the own checks damage the placed DEF and netlist and the
 # views, so those are built before the run. SIGNOFF_FLAGS takes --record
 # for a closing run and --release for a release.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_FLAGS_1_1 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_1_2 ?= $(SIGNOFF_FLAGS)
 
 signoff-run: finish views $(BUILD)/place.def $(PLACED_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff
 
-signoff: finish views finish-1.1 views-1.1
+signoff: finish views finish-1.1 views-1.1 finish-1.2 views-1.2
 	@mkdir -p $(CHECKS)
 	@: > $(CHECKS)/signoff.txt
 	@status=0; passed=0; failed=0; \
@@ -154,6 +164,9 @@ R11_PAIR   := $(R11)/pair
 
 check-function-1.1: $(R11_SOURCE)/patched
 	signoff run $(R11_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(R11_CHECKS)/function
+
+check-bench-1.1: $(R11_SOURCE)/patched
+	signoff run $(R11_CONFIG) --only lock,design,bench -j $(THREADS) --out $(R11_CHECKS)/bench
 
 # The frozen check compares the 1.1 layout with the final layout of 1.0.
 signoff-run-1.1: finish-1.1 views-1.1 $(R11_SYNTH) finish
@@ -239,6 +252,12 @@ doc/layout.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 include tests/trace/trace.mk
 
 # ============================================================================
+# Release 1.2: clock arrival at the port registers and views against 1.1
+# ============================================================================
+
+include tests/clock/arrival.mk
+
+# ============================================================================
 # Power by unit and class, and the idle figure
 # ============================================================================
 
@@ -273,3 +292,18 @@ power-idle-1.1: finish-1.1 $(R11_SOURCE)/patched flow/power_table.py
 
 power-idle-1.2: finish-1.2 $(R12_SOURCE)/patched flow/power_table.py
 	$(call power_idle,$(DESIGN)_1_2,revision/1.2/design.json,$(R12_CHECKS)/idle)
+
+# ============================================================================
+# Release 1.2: the checks of 1.0 on the 1.2 build
+# ============================================================================
+
+# Each check of 1.0 runs in a make of its own on the 1.2 build folder, RTL,
+# layout settings, views and sign-off configuration.
+R12_CHECK_TARGETS := check-function check-pilot-port check-place check-equivalence check-early \
+                     check-floorplan check-scan check-reset check-clock check-scan-final check-feeds \
+                     check-abutment check-pair signoff-run
+
+.PHONY: $(addsuffix -1.2,$(R12_CHECK_TARGETS))
+
+$(addsuffix -1.2,$(R12_CHECK_TARGETS)): $(R12_SOURCE)/patched
+	+$(R12_MAKE) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS_1_2) $(@:-1.2=)

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# arrival.mk : port register clocks and views against the last release
+# ----------------------------------------------------------------------------
+
+ARRIVAL_CORNERS   := ss ff
+ARRIVAL_TOLERANCE := 10
+VIEW_TOLERANCE    := 10
+ARRIVAL_INPUTS    := tests/clock/port_arrival.tcl $(FUNC_SDC)
+ARRIVAL           := $(CHECKS)/arrival
+R11_ARRIVAL       := $(R11)/checks/arrival
+R12_ARRIVAL       := $(R12)/checks/arrival
+
+.PHONY: arrival check-arrival-1.1 check-arrival-1.2 compare-views-1.2
+
+# ============================================================================
+# Clock arrival at the port registers
+# ============================================================================
+
+# The routed netlist is timed with the SPEF of its final folder at both
+# corners, because the kit's extraction rules have one corner only.
+# $(1) final folder, $(2) corner, $(3) report
+define report_arrival
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	ARRIVAL_CORNER=$(2) ARRIVAL_LIB_FILES="$(call corner_lib_files,$(2))" \
+	ARRIVAL_NETLIST=$(1)/$(DESIGN).v ARRIVAL_SPEF=$(1)/$(DESIGN).spef \
+	ARRIVAL_SDC=$(FUNC_SDC) ARRIVAL_REPORT=$(3) \
+	    $(TIMING_TOOL) -no_init -no_splash -threads $(THREADS) -exit tests/clock/port_arrival.tcl \
+	    > $(3:.txt=.log) 2>&1 || { tail -20 $(3:.txt=.log); exit 1; }
+	grep '^port arrival' $(3:.txt=.log)
+endef
+
+# Each release reports on its own build. The netlist and SPEF have no rule
+# of their own, so a missing layout stops the check and never starts the flow.
+arrival: $(foreach corner,$(ARRIVAL_CORNERS),$(ARRIVAL)/arrival_$(corner).txt)
+
+$(ARRIVAL)/arrival_%.txt: $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef $(ARRIVAL_INPUTS)
+	$(call report_arrival,$(FINAL),$*,$@)
+
+$(R11_ARRIVAL)/arrival_%.txt: $(R11_FINAL)/$(DESIGN).v $(R11_FINAL)/$(DESIGN).spef $(ARRIVAL_INPUTS)
+	$(call report_arrival,$(R11_FINAL),$*,$@)
+
+# $(1) base folder, $(2) new folder
+define compare_arrival
+	status=0; \
+	for corner in $(ARRIVAL_CORNERS); do \
+	    echo "== $$corner"; \
+	    python3 tests/clock/compare_arrival.py $(1)/arrival_$$corner.txt $(2)/arrival_$$corner.txt \
+	        $(ARRIVAL_TOLERANCE) || status=1; \
+	done; \
+	exit $$status
+endef
+
+# 1.1 shares the clock tree of 1.0, so the two agree within a picosecond.
+check-arrival-1.1: $(foreach corner,$(ARRIVAL_CORNERS),$(ARRIVAL)/arrival_$(corner).txt \
+                       $(R11_ARRIVAL)/arrival_$(corner).txt) tests/clock/compare_arrival.py
+	$(call compare_arrival,$(ARRIVAL),$(R11_ARRIVAL))
+
+# 1.2 reports through its own build, with the libraries of its flow settings
+check-arrival-1.2: $(foreach corner,$(ARRIVAL_CORNERS),$(R11_ARRIVAL)/arrival_$(corner).txt) \
+                   tests/clock/compare_arrival.py
+	+$(R12_MAKE) arrival
+	$(call compare_arrival,$(R11_ARRIVAL),$(R12_ARRIVAL))
+
+# ============================================================================
+# Hand-off views of 1.2 against 1.1
+# ============================================================================
+
+# Every boundary arc within 10 ps at each corner, and the abstract unchanged
+compare-views-1.2: flow/compare_views.py flow/compare_lef.py
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    echo "== $$corner"; \
+	    python3 flow/compare_views.py $(R11_HANDOFF)/$(DESIGN)_$$corner.lib \
+	        $(R12_HANDOFF)/$(DESIGN)_$$corner.lib $(VIEW_TOLERANCE) || status=1; \
+	done; \
+	echo "== lef"; \
+	python3 flow/compare_lef.py $(R11_HANDOFF)/$(DESIGN).lef $(R12_HANDOFF)/$(DESIGN).lef || status=1; \
+	exit $$status
