@@ -86,3 +86,10 @@ reason = "no register has bit 31, so it always reads 0"
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[31]"]
 reason = "accesses are word aligned, so address bits 1:0 are ignored, and no register has bit 31"
+
+# Own checks of 1.2
+[[fault]]
+name    = "abstract_pin_layer_changed"
+build   = "sed -i '0,/      LAYER M4 ;/s//      LAYER M6 ;/' views/1.2/itria_ce.lef"
+command = "make compare-lef-1.2 THREADS=4"
+says    = "apb_paddr[0]"

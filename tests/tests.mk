@@ -123,7 +123,7 @@ SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floo
                  check-feeds-1.2 signoff-run-1.2 check-clock-1.2 check-scan-final-1.2 check-floorplan-1.2 \
                  check-reset-1.2 check-abutment-1.2 check-pair-1.2 check-equivalence-1.2 \
                  check-trace-1.2 check-trace-1.2-fault check-proof-1.2 check-proof-1.2-fault \
-                 check-arrival-1.2 compare-views-1.2
+                 check-arrival-1.2 compare-views-1.2 compare-lef-1.2
 
 # The faults of the own checks damage the placed DEF and netlist and the
 # views, so those are built before the run. SIGNOFF_FLAGS takes --record

@@ -10,7 +10,7 @@ ARRIVAL           := $(CHECKS)/arrival
 R11_ARRIVAL       := $(R11)/checks/arrival
 R12_ARRIVAL       := $(R12)/checks/arrival
 
-.PHONY: arrival check-arrival-1.1 check-arrival-1.2 compare-views-1.2
+.PHONY: arrival check-arrival-1.1 check-arrival-1.2 compare-views-1.2 compare-lef-1.2
 
 # ============================================================================
 # Clock arrival at the port registers
@@ -66,14 +66,16 @@ check-arrival-1.2: $(foreach corner,$(ARRIVAL_CORNERS),$(R11_ARRIVAL)/arrival_$(
 # Hand-off views of 1.2 against 1.1
 # ============================================================================
 
-# Every boundary arc within 10 ps at each corner, and the abstract unchanged
-compare-views-1.2: flow/compare_views.py flow/compare_lef.py
+# Every boundary arc within 10 ps at each corner
+compare-views-1.2: flow/compare_views.py
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	    echo "== $$corner"; \
 	    python3 flow/compare_views.py $(R11_HANDOFF)/$(DESIGN)_$$corner.lib \
 	        $(R12_HANDOFF)/$(DESIGN)_$$corner.lib $(VIEW_TOLERANCE) || status=1; \
 	done; \
-	echo "== lef"; \
-	python3 flow/compare_lef.py $(R11_HANDOFF)/$(DESIGN).lef $(R12_HANDOFF)/$(DESIGN).lef || status=1; \
 	exit $$status
+
+# The abstract unchanged: pins, layers and outline
+compare-lef-1.2: flow/compare_lef.py
+	python3 flow/compare_lef.py $(R11_HANDOFF)/$(DESIGN).lef $(R12_HANDOFF)/$(DESIGN).lef
