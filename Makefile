@@ -479,7 +479,8 @@ R12_TARGETS  := synth floorplan place cts route eco finish views handoff-views
 
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12) RTL_FILES="$(R12_RTL)" \
            LAYOUT_VARIANT=$(R12_VARIANT) LAYOUT_CONFIG=$(R12_LAYOUT) PLACE_HOOKS=$(R12_PLACE) CTS_HOOKS=$(R12_CTS) \
-           HANDOFF=$(R12_HANDOFF) SIGNOFF_CONFIG=$(R12_CONFIG) VIEW_TARGET=handoff-views-1.2
+           HANDOFF=$(R12_HANDOFF) SIGNOFF_CONFIG=$(R12_CONFIG) VIEW_TARGET=handoff-views-1.2 \
+           PILOT_DESIGN=revision/1.2/design.json PILOT_TB=$(R12_SOURCE)/tb
 
 .PHONY: source-1.2 $(addsuffix -1.2,$(R12_TARGETS))
 

@@ -2,10 +2,13 @@
 # pilot.mk : bench runs with the pilot buffer port check
 # ----------------------------------------------------------------------------
 
-PILOT_WORK  := $(CHECKS)/pilot
-PILOT_RUNS  := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' design.json)
-PILOT_BENCH := model/fakeram7_128x64.sv model/fakeram_256x64.sv model/fakeram7_256x32.sv \
-               model/itria_model_pkg.sv tb/itria_tb_pkg.sv tb/itria_tb.sv
+# A later release runs its own testbench and run list.
+PILOT_DESIGN ?= design.json
+PILOT_TB     ?= tb
+PILOT_WORK   := $(CHECKS)/pilot
+PILOT_RUNS   := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' $(PILOT_DESIGN))
+PILOT_BENCH  := model/fakeram7_128x64.sv model/fakeram_256x64.sv model/fakeram7_256x32.sv \
+                model/itria_model_pkg.sv $(PILOT_TB)/itria_tb_pkg.sv $(PILOT_TB)/itria_tb.sv
 
 .PHONY: check-pilot-port
 
