@@ -7,18 +7,6 @@
 # so they are freed for the hold repair of 1.2.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
 
-# ============================================================================
-# Clock latency of 1.1
-# ============================================================================
-
-# The tree of 1.2 reaches the port registers about 12 ps earlier at SS, and
-# 8 ps at FF, than the tree of 1.1, to which the modem balances its own. A
-# buffer between the clock port and the root buffer delays every sink of clk
-# alike, and keeps the arrival of each interface within 10 ps of 1.1.
-set root_delay [insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_L \
-                    -buffer_name clk_root_delay -net_name clk_root_net]
-set_dont_touch $root_delay
-
 source $::env(DESIGN_DIR)/cts.tcl
 
 
