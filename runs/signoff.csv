@@ -27,3 +27,17 @@ itria_ce-1.1,setup_slack_ns,0.023571
 itria_ce-1.1,synth_cells,41212
 itria_ce-1.1,timed_endpoints,45275
 itria_ce-1.1,wire_length_um,390562
+itria_ce-1.2,bench_symbol_cycles,17206
+itria_ce-1.2,cell_area_um2,8046.4
+itria_ce-1.2,core_area_um2,21228.5
+itria_ce-1.2,die_area_um2,21940
+itria_ce-1.2,excepted_endpoints,856
+itria_ce-1.2,exceptions,16
+itria_ce-1.2,hold_slack_ns,0.00257
+itria_ce-1.2,max_delays_ns,10.8138
+itria_ce-1.2,period_ns,0.8138
+itria_ce-1.2,power_mw,52.7038
+itria_ce-1.2,setup_slack_ns,0.022151
+itria_ce-1.2,synth_cells,40955
+itria_ce-1.2,timed_endpoints,45317
+itria_ce-1.2,wire_length_um,375529
