@@ -237,6 +237,66 @@ the function and in the ECO are listed below.
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 
 
+Release 1.2 lowers the power of the 1.1 design with clock gates in front of
+the memories and of register banks, and a new layout (specification,
+sections 6.2 and 7). It was reviewed in the same way, and the faults found
+are listed below.
+
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| ID  | Failing case                         | Severity | Fix                                  | Covered by             |
++=====+======================================+==========+======================================+========================+
+| P1  | An upper gate on the detector can    | Serious  | No gate is placed above a unit       | equivalence proof of   |
+|     | open at the earliest on ingest's     |          | (specification, section 7.3). Every  | the 1.2 RTL against    |
+|     | registered first-pilot flag. With    |          | new gate is enabled by the union of  | 1.1, port traces of    |
+|     | the detector's copy of the threshold |          | the load conditions of the registers | the locked and         |
+|     | multiple under that gate, the copy   |          | behind it, listed with their first   | directed runs against  |
+|     | is taken a cycle late, and an APB    |          | edge in section 7.2, so the copies   | 1.1                    |
+|     | write in exactly that cycle applies  |          | of THRESH and SERVED are taken on    |                        |
+|     | to the current symbol in 1.2 but not |          | symbol_fire as in 1.1. The 1.2 RTL   |                        |
+|     | in 1.1. The 1.1 testbench never      |          | is proved equal to the 1.1 RTL       |                        |
+|     | writes in that cycle, so both        |          | register by register with each gate  |                        |
+|     | releases pass and their port traces  |          | taken as the load enable of its      |                        |
+|     | agree, and a mutant of the enable    |          | registers, and a directed testbench  |                        |
+|     | survives.                            |          | of 1.2 writes THRESH and SERVED on   |                        |
+|     |                                      |          | each edge around a symbol start.     |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| P2  | New gates above the macros and a     | Serious  | The clock arrival at the port        | own clock arrival      |
+|     | rebuilt tree move the insertion      |          | registers of each interface is       | check on both layouts, |
+|     | delay within the 350 ps limit, for   |          | compared with 1.1 at SS and FF, and  | comparison of the 1.1  |
+|     | example from 239 to 280 ps. The      |          | every boundary arc of the 1.2 views  | and 1.2 views and LEF  |
+|     | modem's tree is balanced to 1.1, so  |          | with 1.1's. The release layout       |                        |
+|     | the port registers would clock 40 ps |          | misses both: its tree has a level    |                        |
+|     | later. llr_out would keep 367 of its |          | more than 1.1's and reaches the port |                        |
+|     | neighbour's 407 ps, est_* would lose |          | registers up to 22 ps later at SS,   |                        |
+|     | the same, and an earlier clock would |          | and the estimate outputs' arcs moved |                        |
+|     | cost the neighbour's hold at FF,     |          | with the routes of their long wires. |                        |
+|     | where the minimum delay is 0. A      |          | Both misses are listed open with     |                        |
+|     | comparison of the LEF alone catches  |          | their figures, and 1.2 must be timed |                        |
+|     | none of this.                        |          | at the top with its own views.       |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| P3  | The goal needs 19.15 mW less         | Minor    | Each memory drew 3.43 to 3.45 mW in  | specification, section |
+|     | instance power. The memory saving    |          | the 1.1 table, because the clock-pin | 7.4, and the 1.2 run   |
+|     | was taken from the plain mean of the |          | energy of the three memory views is  | records with the       |
+|     | nine duties, which the plan did not  |          | the same, so the plain mean holds    | saving of each step    |
+|     | justify, and the logic share of      |          | (about 17.9 mW). The saving of each  |                        |
+|     | about 1.3 mW had no named source,    |          | step was estimated from the 1.1      |                        |
+|     | with 0.4 mW of flip-flop power       |          | instance table by unit and class and |                        |
+|     | unassigned.                          |          | then measured on the 1.2 layout.     |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| P4  | The targets of 1.0 and 1.1 included  | Minor    | The 1.2 configuration carries the    | 1.0 and 1.1 rebuilt    |
+|     | the goals of 1.1 against the 1.0     |          | locked limits, the targets of the    | unchanged in the 1.2   |
+|     | layout (no cell added, removed,      |          | statement of work and STATUS.PEAK,   | release run,           |
+|     | moved or resized), which a new       |          | with no frozen table. The constraint | constraint files       |
+|     | layout fails by construction. Clock- |          | files stay those of 1.1, and the     | unchanged              |
+|     | gating checks written into the       |          | timer takes the clock-gating checks  |                        |
+|     | shared constraint files would change |          | from the Liberty of the gate cells.  |                        |
+|     | the rebuild of 1.0, and a query that |          |                                      |                        |
+|     | names the new gates matches nothing  |          |                                      |                        |
+|     | in the 1.0 netlist, which the flow   |          |                                      |                        |
+|     | rules fail.                          |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+
+
 2. Coverage
 ===========
 
@@ -249,5 +309,7 @@ with its sources at the crossings with the M8 straps (floorplan and
 clocking description, section 8.4). The ECO run record is the record of
 the 1.1 ECO run in the runs table. The frozen check and its goals belong to
 the 1.1 configuration of the sign-off command, which compares the 1.1
-layout with the final layout of 1.0. A finding is closed when the runs that
-cover it pass in a full sign-off build.
+layout with the final layout of 1.0. The equivalence proof of the 1.2 RTL
+against 1.1, the port traces of the two RTLs, the clock arrival check and
+the comparison of views are own scripts of release 1.2. A finding is
+closed when the runs that cover it pass in a full sign-off build.

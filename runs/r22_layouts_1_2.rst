@@ -79,7 +79,7 @@ Run c's HB cells drove all 265 ``llr_out`` pins (slews of 1.17 ns at the
 largest load), which run d took back. What remains are the estimate
 outputs: their buffers stand up to 110 um from the east pins in 1.1 as in
 1.2, and the slews and delays at the top of the load tables follow the
-routes of those wires, up to 475 ps apart. Run e placed every port buffer
+routes of those wires, up to 475 ps apart in d and 582 ps in g. Run e placed every port buffer
 and port register where 1.1 has it, with 1.1's cells, and still left
 4,395 arcs over 10 ps at SS, the estimate outputs unchanged, with 6.8 ps
 less hold slack, so it was not kept. The LEF of every run equals 1.1's in

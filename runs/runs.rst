@@ -31,12 +31,17 @@ r17   cefb744     sign-off      +23.6   0      +8.7    4         0      8,129   
 r18   8211be1     release       +23.6   0      +8.7    4         0      8,129     r18_release.rst
 r19   1f51982     1.1 sign-off  +23.6   0      +8.7    4         0      8,129     r19_release_1_1_eco.rst
 r20   38b08da     1.1 release   +23.6   0      +8.7    4         0      8,129     r20_release_1_1.rst
+r21   38b08da     1.1 power     ..      ..     ..      ..        ..     ..        r21_power_of_1_1.rst
+r22   3850392     1.2 layouts   +21.4   0      +2.3    ..        0      8,046     r22_layouts_1_2.rst
+r23   1a30896     1.2 sign-off  +22.2   0      +2.6    ..        0      8,046     r23_signoff_1_2.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
 macros add 4,604.7 um2 in every run. Runs r01 to r08 are of the eight-lane
 design, and r09 on of the ten-lane design. Runs r19 and r20 are of release
-1.1, the 1.0 layout with the metal-only ECO of the pilot peak flag. The
+1.1, the 1.0 layout with the metal-only ECO of the pilot peak flag, and
+r21 on of release 1.2, the power recovery. The figures of r22 are those of
+its last layout (g) at the ECO stage, on sign-off parasitics. The
 synthesis slack of r01 and r09 is the layout estimate of synthesis, and
 the overflow of r10 and r11 counts tracks over the adjusted capacity of
 global route on gcell edges that still had free tracks.
