@@ -501,6 +501,11 @@ $(R12_SOURCE)/patched: $(STAMPS)/source_1_2.sha
 
 $(R12_RTL): $(R12_SOURCE)/patched
 
+# The unit picture of the 1.2 layout
+.PHONY: units-picture-1.2
+units-picture-1.2:
+	+$(R12_MAKE) units-picture UNITS_PICTURE=doc/units_1_2.png
+
 # Each stage of 1.2 is the stage of 1.0 on the 1.2 build
 $(addsuffix -1.2,$(R12_TARGETS)): $(R12_SOURCE)/patched
 	+$(R12_MAKE) $(@:-1.2=)
