@@ -265,14 +265,14 @@ are listed below.
 |     | delay within the 350 ps limit, for   |          | compared with 1.1 at SS and FF, and  | comparison of the 1.1  |
 |     | example from 239 to 280 ps. The      |          | every boundary arc of the 1.2 views  | and 1.2 views and LEF  |
 |     | modem's tree is balanced to 1.1, so  |          | with 1.1's. The release layout       |                        |
-|     | the port registers would clock 40 ps |          | misses both: its tree has a level    |                        |
-|     | later. llr_out would keep 367 of its |          | more than 1.1's and reaches the port |                        |
-|     | neighbour's 407 ps, est_* would lose |          | registers up to 22 ps later at SS,   |                        |
-|     | the same, and an earlier clock would |          | and the estimate outputs' arcs moved |                        |
-|     | cost the neighbour's hold at FF,     |          | with the routes of their long wires. |                        |
-|     | where the minimum delay is 0. A      |          | Both misses are listed open with     |                        |
-|     | comparison of the LEF alone catches  |          | their figures, and 1.2 must be timed |                        |
-|     | none of this.                        |          | at the top with its own views.       |                        |
+|     | the port registers would clock 40 ps |          | misses both: its tree, built anew,   |                        |
+|     | later. llr_out would keep 367 of its |          | reaches the port registers up to 22  |                        |
+|     | neighbour's 407 ps, est_* would lose |          | ps later at SS, and the estimate     |                        |
+|     | the same, and an earlier clock would |          | outputs' arcs moved with the routes  |                        |
+|     | cost the neighbour's hold at FF,     |          | of their long wires. Both misses are |                        |
+|     | where the minimum delay is 0. A      |          | listed open with their figures, and  |                        |
+|     | comparison of the LEF alone catches  |          | 1.2 must be timed at the top with    |                        |
+|     | none of this.                        |          | its own views.                       |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 | P3  | The goal needs 19.15 mW less         | Minor    | Each memory drew 3.43 to 3.45 mW in  | specification, section |
 |     | instance power. The memory saving    |          | the 1.1 table, because the clock-pin | 7.4, and the 1.2 run   |

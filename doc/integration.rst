@@ -508,3 +508,86 @@ FF      0.19                  pil_data[67] setup to clk, falling
 
 The pin capacitances changed by at most 0.016 fF (scan_out[7]), and the
 clock pin capacitance by 0.005 fF.
+
+12. Release 1.2
+===============
+
+Release 1.2 is a new layout of the 1.1 design that draws less power
+(ITRIA-CE specification, sections 6.2 and 7). Its function, ports, pins,
+outline, feed points and power grid are those of 1.1, and the constraint
+files are unchanged, so the chip takes it in place of 1.1 with no change to
+its floorplan. Sections 1 to 11 hold for 1.2 except where this section
+says otherwise.
+
+12.1 Power
+----------
+
+The sign-off power check of 1.2 ran on the same workload, corner and
+activity window as that of 1.1. The current is the instance power at
+0.7 V. The figures below rest on the typical-only
+memory models and are estimates. The idle figure is taken over the
+configuration and coefficient load of the workload run (41.25 ns to
+10,663.6 ns, clock running, no pilots).
+
+============================  ==========  ==========
+Figure                        1.1 (r20)   1.2 (r23)
+============================  ==========  ==========
+Workload, as reported         72.15 mW    52.70 mW
+Workload, instance power      49.15 mW    29.70 mW
+Idle, as reported             63.18 mW    31.91 mW
+Idle, instance power          40.18 mW    8.91 mW
+Mean current per rail         70.2 mA     42.4 mA
+============================  ==========  ==========
+
+The reported figures count each memory twice (section 7). While idle, the
+gated memories draw 1.20 mW, nearly all leakage, where 1.1's drew
+30.90 mW, and the LLR stages (2.21 mW), which pass the bus on every cycle,
+are the largest part left (``make power-idle-1.2``). With the
+memories counted once from their Liberty views, one instance of 1.2 draws
+29.70 mW on the workload, and a column of four 118.8 mW. Static IR
+drop is 0.71% at worst over both rails (1.1: 0.88% on VDD and 0.87% on VSS).
+
+12.2 Clocks
+-----------
+
+The nine memories are now clocked through gates beside their clock pins,
+which the clock tree balances with every other sink. The tree of 1.2 is
+built anew (708 buffers against 808 in 1.1) and reaches the registers of
+every clk interface later, by up to 22.1 ps at SS and 12.3 ps at FF, against the 10 ps
+that a modem tree balanced to 1.1 allows. A modem tree must therefore be
+balanced to 1.2's arrival, which is listed below by interface as the
+difference from 1.1 in minimum, mean and maximum (``make
+check-arrival-1.2``, layout of r23). The pclk interfaces moved by at most
+4.0 ps.
+
+===========  ==========================  ==========================
+Interface    SS, ps (min, mean, max)     FF, ps (min, mean, max)
+===========  ==========================  ==========================
+llr_in       +15.2, +15.4, +15.5         +7.9, +8.2, +8.6
+llr_out      +14.7, +20.3, +16.2         +7.1, +7.9, +5.3
+pil          +12.8, +21.6, +22.1         +6.1, +11.5, +12.3
+est_srv      +15.7, +19.1, +16.7         +5.7, +3.7, +3.0
+est_int      +8.2, +14.9, +16.0          +2.6, +5.5, +8.7
+apb (pclk)   +3.7, +2.6, +2.0            +3.4, +2.2, +1.4
+===========  ==========================  ==========================
+
+12.3 Views
+----------
+
+The LEF abstract of 1.2 has the pins, pin layers, obstruction layers and
+outline of 1.1 (``make compare-lef-1.2``). The Liberty views have the same
+pins and arcs, but many arcs moved by more than the 10 ps that the plan
+allows, and 1.2 must be timed at the top with its own views
+(``views/1.2/``). The largest moves are on the estimate outputs, whose
+buffers drive wires of up to 110 um to the east pins: their slew and delay
+at the largest table loads follow the routing of those wires, which a new
+layout does not reproduce. The count of moved arcs by corner is listed
+below (``make compare-views-1.2``, views of r23).
+
+======  ===================  ===================================
+Corner  Arcs over 10 ps      Largest move
+======  ===================  ===================================
+SS      4,828 of 7,536       est_int_data[113] fall slew, 582 ps
+TT      4,747 of 7,536       est_int_data[113] fall slew, 639 ps
+FF      4,600 of 7,536       est_int_data[113] fall slew, 672 ps
+======  ===================  ===================================

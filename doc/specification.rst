@@ -526,3 +526,108 @@ to about 290 in magnitude, so a full-scale pilot (``|z|`` up to 4096) gives
 at most about 4,600 at the output, far from 32,767, and a flag on that
 saturation would never be set. A pilot near full scale is what gain control
 can act on, and ingest's input register sees it before any scaling.
+
+6.2 Release 1.2
+---------------
+
+Release 1.2 is a new layout of the 1.1 design that draws less power at the
+same function, clocks, ports, pins and outline. Nothing changes at the
+ports or in the registers: every register holds in every cycle the value
+that it holds in 1.1, and every port shows the same value in every cycle.
+What changes is the clocking of the memories and of register banks that
+have a load enable (section 7), and the hold repair of the layout.
+
+Release 1.2 applies its RTL change as a second patch to the patched copy of
+1.1, and runs the whole flow from synthesis in its own build folder and flow
+variant, so 1.0 and 1.1 still rebuild unchanged. The constraint files are
+those of 1.1.
+
+7. Power
+========
+
+The block's power at TT on the workload run of the testbench (three
+full-band symbols after the configuration and coefficient load, 52.9 us) is
+measured by the sign-off power check on the routed netlist. The nine
+memories drew 31.0 mW of the 49.15 mW of instance power of 1.1, nearly all
+of it the energy of the macro clock pin on every edge of ``clk``, while
+their chip enables are high for 36.5% (pilot buffers), 33.5% (estimate
+buffers) and 79.7% (coefficient table) of the run.
+
+7.1 Memory clock gates
+----------------------
+
+Each of the nine memory wrappers passes the macro clock through a clock gate
+of its own (``u_macro_gate``), enabled by the wrapper's ``ce`` and held open
+by ``scan_mode``. A macro acts on an edge only when ``ce`` is 1, and keeps
+its read data otherwise, so the gated macro sees an edge in exactly the
+cycles in which it acts. The read register and its gate stay as in 1.1.
+The gate is placed beside the macro's clock pin, outside the macro halo, so
+that its enable path ends where the macro's ``ce`` pin path ends, and the
+clock tree balances the gate's clock input with every other sink.
+
+7.2 Register bank gates
+-----------------------
+
+Registers that load under an enable and were clocked every cycle in 1.1 now
+sit behind clock gates, listed below. Each gate's enable is the union of the
+load conditions of every register behind it, so a register gets an edge in
+each cycle in which it loads in 1.1, starting with the first such cycle, and
+no edge in any other cycle. None of these registers has a reset, so unlike
+the gates of section 5.5 these enables are not forced on in reset. The tags
+of the estimate readers' hold entries move behind the existing gate of
+their entry, whose enable already covers their load condition.
+
+================================  ==========================================  ====  ====================================
+Gate                              Registers                                   Bits  Enable, the first cycle with an edge
+================================  ==========================================  ====  ====================================
+u_ingest.u_symbol_gate            sh_served, sh_thresh, sh_noise                36  ``symbol_fire``
+u_edet.u_thresh_gate              noise_six, thresh_product                     54  ``sym_start`` or a multiply step
+                                                                                    (``thresh_count`` not 0)
+u_edet.u_group_gate               group_index, group_prbs, group_last,          48  ``group_end``
+                                  group_threshold
+u_edet.u_power_gate               power                                         37  ``square_valid``
+u_edet.u_queue_gate               queue, five descriptors                       95  ``group_done`` or ``desc_pop``
+u_solver.u_gen_gate               generator fields (gen_class to gen_desc)      38  ``take_solve`` or ``gen_emit``
+u_solver.u_active_gate            active_step, active_tap                       57  ``step_advance`` or ``issue_go``
+u_solver.u_next_gate              next_step                                     54  ``step_advance`` or ``next_valid`` 0
+u_solver.u_tag_gate               tag, eight entries                            48  ``load_go``
+u_solver.u_result_gate            res_slot_valid, res_antenna, res_addr         55  ``res_load``
+u_ostage.g_entry[0..4].u_gate     entry_desc of one ring slot                   19  ``grp_done_valid`` with the slot's
+                                                                                    ``write_slot`` bit
+u_*_reader.g_hold[0..6].u_gate    hold_tag of one entry (gate of 1.1)           11  ``write_first`` or ``write_second``
+                                                                                    of the entry, or reset
+================================  ==========================================  ====  ====================================
+
+7.3 Gates above units
+---------------------
+
+No gate is placed above a unit's subtree. By the 1.1 power table the solver
+draws the most (8.8 mW), but nearly all of its register power is in the lane
+and window registers, whose gates of 1.1 are closed whenever the solver is
+idle. A gate above them would save only the clock buffers and gate clock
+pins of the subtree while idle, and its enable would have to open a cycle
+ahead of the first load of any register below it, which the load conditions
+of section 7.2 do not give without a new register. The detector, ingest and
+output stage have no long idle stretch in the workload run once pilots
+arrive.
+
+7.4 Power figures
+-----------------
+
+The figures below are those of the sign-off power check at TT, with the
+23.0 mW that the limits add for the memories, from the release run of 1.1
+(r20) and the recorded sign-off of 1.2 (r23), and for the idle figure from
+the power check alone on its window. They rest on the typical-only
+memory models, so they are estimates. The idle figure is taken over the
+configuration and coefficient load of the workload run, from the end of
+``rst_n`` at 41.25 ns to 10,663.6 ns, before the first pilot beat, with the
+clock running.
+
+==========================  =========  =========
+Figure                      1.1 (r20)  1.2 (r23)
+==========================  =========  =========
+Workload, as reported       72.15 mW   52.70 mW
+Workload, instance power    49.15 mW   29.70 mW
+Idle, as reported           63.18 mW   31.91 mW
+Idle, instance power        40.18 mW   8.91 mW
+==========================  =========  =========

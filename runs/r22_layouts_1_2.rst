@@ -55,11 +55,12 @@ alike, and runs c and d passed the arrival check within 7.7 ps at SS and
 needs a recorded run: its reader
 could not map the descriptor entries and hold tags, whose elements each
 had a gate of their own, into registers. One gate for each array fixed
-that (run f), but the tree builder then gave the clock seven levels
-instead of six, and the same root buffer put the port registers 16 to
-31 ps late. Without it (run g) they are 7 to 22 ps late at SS and 2 to
-12 ps at FF, which fails the 10 ps limit on 19 of 40 figures. A root buffer
-can only add delay, so the miss stands in ``tb/pending``.
+that (run f), but the tree builder then built a tree of 708 buffers
+(1.0 has 808, both in seven levels) that reached the port registers about
+24 ps later, and the same root buffer put them 16 to 31 ps late. Without
+it (run g) they are 7 to 22 ps late at SS and 2 to 12 ps at FF, which
+fails the 10 ps limit on 19 of 40 figures. A root buffer can only add
+delay, so the miss stands in ``tb/pending``.
 
 ======================  ======================  ======================
 Interface               g at SS, ps             g at FF, ps

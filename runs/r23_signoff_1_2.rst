@@ -31,9 +31,18 @@ reads that no output uses; 19 (``written[0]`` stuck at 1 in the solver's
 group-ready term), the wait for the last pilot word that detection covers
 by at least 26 cycles; and 30 (slot 3's valid stuck at 1 in a lane's
 multiply-register load), which loads a register whose result no slot
-takes. None was given a new test, and the port traces of the twelve locked
-and six directed runs show no difference from 1.1 with the unmutated RTL
-only. An earlier full run on layout d (r22) failed the rtl check, which
+takes. Each was made by hand in a copy of the 1.2 RTL and run through the
+twelve locked and six directed runs: every run passed and its port trace
+equalled that of the unmutated RTL on every clk and pclk edge. None can
+show at the ports. Survivors 12 and 14 change only the read register of
+the coefficient table in cycles that no reader samples, since both the
+solver and the sequencer take it two edges after a read of their own, and
+a table write cannot meet a solver read because COEF is refused while
+BUSY. Survivor 19 would need 21 solver pilot reads in a row to delay the
+last pilot write past its descriptor, and the longest seen in the 18 runs
+is 10 (this bound is argued from the RTL and measured, not proved).
+Survivor 30 loads slot 3's multiply registers in cycles whose products no
+sum takes. No test was added for them. An earlier full run on layout d (r22) failed the rtl check, which
 led to the RTL correction of run f.
 
 Figures
