@@ -119,7 +119,7 @@ check-scan-final: finish
 SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floorplan check-reset \
                  check-abutment check-pair check-equivalence \
                  check-feeds-1.1 signoff-run-1.1 check-clock-1.1 check-scan-1.1 check-reset-1.1 \
-                 check-abutment-1.1 check-pair-1.1 \
+                 check-abutment-1.1 check-pair-1.1 check-rebuilt \
                  check-feeds-1.2 signoff-run-1.2 check-clock-1.2 check-scan-final-1.2 check-floorplan-1.2 \
                  check-reset-1.2 check-abutment-1.2 check-pair-1.2 check-equivalence-1.2 \
                  check-trace-1.2 check-trace-1.2-fault check-proof-1.2 check-proof-1.2-fault \
@@ -313,3 +313,28 @@ R12_CHECK_TARGETS := check-function check-pilot-port check-place check-equivalen
 
 $(addsuffix -1.2,$(R12_CHECK_TARGETS)): $(R12_SOURCE)/patched
 	+$(R12_MAKE) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS_1_2) $(@:-1.2=)
+
+# ============================================================================
+# Releases 1.0 and 1.1 rebuilt unchanged
+# ============================================================================
+
+# The final DEF, netlist and SPEF of both releases and the chain list of
+# 1.1 must come out byte for byte as in their release runs, and the views
+# as committed. make rebuilt-hashes writes the list from a build that did.
+REBUILT_LIST  := tests/rebuilt/releases.sha256
+REBUILT_FILES := $(patsubst $(CURDIR)/%,%,$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef \
+                 $(R11_FINAL)/$(DESIGN).def $(R11_FINAL)/$(DESIGN).v $(R11_FINAL)/$(DESIGN).spef \
+                 $(R11_FINAL)/scan_chains.txt)
+
+.PHONY: check-rebuilt rebuilt-hashes
+
+rebuilt-hashes:
+	echo "# written by make rebuilt-hashes from the build of a release run" > $(REBUILT_LIST)
+	sha256sum $(REBUILT_FILES) >> $(REBUILT_LIST)
+
+check-rebuilt: finish views finish-1.1 views-1.1
+	sha256sum -c --strict $(REBUILT_LIST)
+	for file in $(VIEW_FILES); do \
+	    cmp $(VIEWS)/$$file $(HANDOFF)/$$file && cmp $(R11_VIEWS)/$$file $(R11_HANDOFF)/$$file || exit 1; \
+	done
+	@echo "check-rebuilt: 1.0 and 1.1 rebuilt byte for byte"
