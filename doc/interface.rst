@@ -189,7 +189,9 @@ transfers. The APB reset leaves PEAK as it is.
 
 Release 1.0 has no PEAK. There bit 1 of STATUS reads 0, and a STATUS write
 ends with ``apb_pslverr`` and has no effect. Nothing else at the ports and
-registers differs between the two releases.
+registers differs between the two releases. Release 1.2 behaves as 1.1 at
+every port and in every register in every cycle, so this document holds
+for it unchanged.
 
 3. Requests that meet
 =====================
