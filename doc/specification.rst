@@ -571,11 +571,13 @@ clock tree balances the gate's clock input with every other sink.
 Registers that load under an enable and were clocked every cycle in 1.1 now
 sit behind clock gates, listed below. Each gate's enable is the union of the
 load conditions of every register behind it, so a register gets an edge in
-each cycle in which it loads in 1.1, starting with the first such cycle, and
-no edge in any other cycle. None of these registers has a reset, so unlike
-the gates of section 5.5 these enables are not forced on in reset. The tags
-of the estimate readers' hold entries move behind the existing gate of
-their entry, whose enable already covers their load condition.
+each cycle in which it loads in 1.1, starting with the first such cycle.
+Where one gate serves registers with different conditions (the queue
+entries, the step fields, the window tags, the descriptor slots and the
+hold tags), each register keeps its own condition behind the gate and
+holds on the other edges. An array has one gate for all its elements, so
+that it keeps a single clock. None of these registers has a reset, so
+unlike the gates of section 5.5 these enables are not forced on in reset.
 
 ================================  ==========================================  ====  ====================================
 Gate                              Registers                                   Bits  Enable, the first cycle with an edge
@@ -592,10 +594,10 @@ u_solver.u_active_gate            active_step, active_tap                       
 u_solver.u_next_gate              next_step                                     54  ``step_advance`` or ``next_valid`` 0
 u_solver.u_tag_gate               tag, eight entries                            48  ``load_go``
 u_solver.u_result_gate            res_slot_valid, res_antenna, res_addr         55  ``res_load``
-u_ostage.g_entry[0..4].u_gate     entry_desc of one ring slot                   19  ``grp_done_valid`` with the slot's
-                                                                                    ``write_slot`` bit
-u_*_reader.g_hold[0..6].u_gate    hold_tag of one entry (gate of 1.1)           11  ``write_first`` or ``write_second``
-                                                                                    of the entry, or reset
+u_ostage.u_entry_gate             entry_desc, five ring slots                   95  ``grp_done_valid``, with each slot
+                                                                                    loaded on its ``write_slot`` bit
+u_*_reader.u_tag_gate             hold_tag, seven entries                       77  ``write_first`` or ``write_second``
+                                                                                    of any entry
 ================================  ==========================================  ====  ====================================
 
 7.3 Gates above units

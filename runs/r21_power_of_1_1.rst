@@ -65,7 +65,7 @@ Step   Change                                               Estimate   Basis
                                                                        share of cycles without an access
 2      gates in front of the enabled register banks         1.0 mW     1.13 mW of flip-flop power in the 771 bits
        with a free clock (specification, section 7.2)                  chosen, most of them idle, and their share of
-                                                                       the leaf wires, less 14 gates of about 1.3 uW
+                                                                       the leaf wires, less about 1.3 uW per new gate
 3      HB delay cells for the hold repair                   0.3 mW     0.82 mW in 2,748 BUFx2 and BUFx4 hold buffers
 4      sizing down on paths with slack                      0          tried at the clock tree stage, where it changed
                                                                        no cell of 52,612

@@ -79,3 +79,34 @@ compare-views-1.2: flow/compare_views.py
 # The abstract unchanged: pins, layers and outline
 compare-lef-1.2: flow/compare_lef.py
 	python3 flow/compare_lef.py $(R11_HANDOFF)/$(DESIGN).lef $(R12_HANDOFF)/$(DESIGN).lef
+
+# ============================================================================
+# Enable paths of the 1.2 clock gates
+# ============================================================================
+
+# The memory gates and the register bank gates of 1.2, setup at SS and hold
+# at FF, in the functional and the shift mode.
+GATE_PATTERNS := *u_macro_gate.u_icg *u_symbol_gate.u_icg *u_thresh_gate.u_icg *u_group_gate.u_icg \
+                 *u_power_gate.u_icg *u_queue_gate.u_icg *u_gen_gate.u_icg *u_active_gate.u_icg \
+                 *u_next_gate.u_icg *u_tag_gate.u_icg *u_result_gate.u_icg u_ostage.u_entry_gate.u_icg
+GATE_PATHS    := $(R12)/checks/gate_paths
+GATE_SDC_func  := $(FUNC_SDC)
+GATE_SDC_shift := constraints/$(DESIGN)_shift.sdc
+
+# $(1) mode, $(2) corner
+define report_gate_paths
+	GATE_CORNER=$(2) GATE_MODE=$(1) GATE_PATTERNS='$(GATE_PATTERNS)' \
+	GATE_LIB_FILES="$(call corner_lib_files,$(2))" \
+	GATE_NETLIST=$(R12_FINAL)/$(DESIGN).v GATE_SPEF=$(R12_FINAL)/$(DESIGN).spef \
+	GATE_SDC=$(GATE_SDC_$(1)) GATE_REPORT=$(GATE_PATHS)/$(1)_$(2).txt \
+	    $(TIMING_TOOL) -no_init -no_splash -threads $(THREADS) -exit tests/clock/gate_paths.tcl \
+	    > $(GATE_PATHS)/$(1)_$(2).log 2>&1 || { tail -20 $(GATE_PATHS)/$(1)_$(2).log; exit 1; }
+	grep '^gate paths' $(GATE_PATHS)/$(1)_$(2).log
+
+endef
+
+.PHONY: report-gate-paths-1.2
+
+report-gate-paths-1.2: tests/clock/gate_paths.tcl
+	mkdir -p $(GATE_PATHS)
+	$(foreach mode,func shift,$(foreach corner,ss ff,$(call report_gate_paths,$(mode),$(corner))))

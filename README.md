@@ -30,14 +30,16 @@ and the flow ends in an ECO stage on the routed database
 at SS, TT and FF are kept in `views/`, and those of release 1.1 in
 `views/1.1/`.
 
-The releases are listed below. Neither is signed off: both end on the
-mutant draw over all modules alone, which catches 25 of 30 against a bar
-of 26.
+The releases are listed below. Releases 1.0 and 1.1 are not signed off:
+both end on the mutant draw over all modules alone, which catches 25 of 30
+against a bar of 26. Release 1.2 passed every check of its sign-off
+configuration in its recorded run (r23); its release run is r24.
 
 | Release | Commit | Run | Verdict | What changed |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | 8211be1 | r18 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | first release |
 | 1.1 | 38b08da | r20 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
+| 1.2 | 1ec718f | r24 | {R24_VERDICT} | power recovery: clock gates at the nine memories and 13 at register banks, HB cells for hold, a new layout; 52.70 mW as reported on the workload against 72.15 mW (estimate); clock arrival at the port registers and the Liberty arcs miss their 10 ps limits against 1.1 |
 
 Release 1.1 (`doc/specification.rst`, section 6.1) keeps the RTL and the
 build of 1.0 and adds its own RTL and testbench patches (`eco/1.1/`), a
@@ -48,6 +50,26 @@ touched nets, and its own sign-off configuration
 pin order, outline, base layers and clock tree of 1.0 and allows no cell
 added, removed, moved or resized. What changed for the chip team is in
 `doc/integration.rst`, section 11.
+
+Release 1.2 (`doc/specification.rst`, sections 6.2 and 7) is a new layout
+of the 1.1 design at the same function, ports, pins and outline. Its RTL
+is the patched copy of 1.1 with the patch of `revision/1.2/`, which gates
+the clock of each memory by its chip enable and puts register banks that
+had a load enable behind 13 clock gates, each enabled by the union of its
+registers' load conditions. The whole flow runs from synthesis in
+`build/itria_ce_1_2` (flow variant `rev_1_2`, settings
+`flow/config_1_2.mk`), and its sign-off configuration is
+`signoff/itria_ce_1_2.toml`. Its own checks compare it with 1.1: the port
+traces of both RTLs over the twelve locked and six directed runs
+(`revision/1.2/itria_tb_gates.sv`), a proof of the 1.2 RTL against the 1.1
+RTL with each gate taken as the load enable of its registers, the clock
+arrival at the port registers, and the views. What changed for the chip
+team is in `doc/integration.rst`, section 12.
+
+<img src="doc/units_1_2.png" alt="Routed layout of release 1.2 with every standard cell coloured by its unit" width="300">
+
+The routed layout of 1.2, coloured as above (`make units-picture-1.2`).
+The floorplan, macros and pins are those of 1.0, and the placement is new.
 
 <img src="doc/eco_1_1.png" alt="The spare cells and nets of the 1.1 ECO on the west edge of the routed block" width="240">
 
@@ -81,29 +103,36 @@ The later commits add the ECO picture and the records of r20.
 
 Figures through the memories rest on the typical-only SRAM models and are
 estimates. The figures of 1.0 come from run r17 on commit cefb744, the
-same layout as the release run r18, and those of 1.1 from run r19.
+same layout as the release run r18, those of 1.1 from run r19, and those
+of 1.2 from its recorded sign-off r23 on commit 1a30896 and the own checks
+run on that build.
 
-| Target | Limit | 1.0 (r17) | 1.1 (r19) |
-|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +23.6 ps | +23.6 ps |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.7 ps |
-| New logic of 1.1, setup at SS and hold at FF | slack >= 0 | | +195.8 ps, +16.3 ps |
-| Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps, +8.7 ps | +195.8 ps (flag D), +8.7 ps |
-| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | 239 ps (own check), 223 ps mean (sign-off) |
-| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | 30 ps (own check) |
-| Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | 17,206 cycles |
-| SLVT share | <= 32% of cells | 8.7% | 8.7% |
-| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS | 0.88% VDD, 0.87% VSS |
-| Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um) | 21,940 um2, the same outline |
-| Cells added, removed, moved, resized against 1.0 | 0 each | | 0, 0, 0, 0 (30 cells rewired, 65 nets rerouted) |
-| Router and deck DRC, LVS | 0 | 0, pass | 0, pass |
-| LLR pins abut, south matches north | every pin | 265 of 265 | 265 of 265 |
-| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst | 3.3 ps worst (scan_in[3], hold at SS) |
-| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | 99.8%, 99.0% |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | **25 of 30** (open), 20 of 20 |
-| Spare cells | about 1% of placed cells | 456 in 38 clusters | 429 free, 27 used in clusters 00 to 05 |
-| Cells | planned 48,000 placed | 41,477 synthesised, 49,734 final | 41,212 synthesised (reference only), 49,734 final |
-| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | 72.1 mW as reported (estimate) |
+| Target | Limit | 1.0 (r17) | 1.1 (r19) | 1.2 (r23) |
+|---|---|---|---|---|
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +23.6 ps | +23.6 ps | +22.2 ps |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.7 ps | +2.6 ps |
+| New logic of 1.1, setup at SS and hold at FF | slack >= 0 | | +195.8 ps, +16.3 ps | as in the whole block |
+| Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps, +8.7 ps | +195.8 ps (flag D), +8.7 ps | +306.1 ps, +2.6 ps |
+| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | 239 ps (own check), 223 ps mean (sign-off) | 243 ps mean (sign-off) |
+| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | 30 ps (own check) | 25 ps (sign-off) |
+| Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | 17,206 cycles | 17,206 cycles |
+| SLVT share | <= 32% of cells | 8.7% | 8.7% | .. |
+| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS | 0.88% VDD, 0.87% VSS | 0.71% at worst |
+| Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um) | 21,940 um2, the same outline | 21,940 um2, the same outline |
+| Cells added, removed, moved, resized against 1.0 | 0 each | | 0, 0, 0, 0 (30 cells rewired, 65 nets rerouted) | not a target (new layout) |
+| Router and deck DRC, LVS | 0 | 0, pass | 0, pass | 0, pass |
+| LLR pins abut, south matches north | every pin | 265 of 265 | 265 of 265 | {ABUT} |
+| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst | 3.3 ps worst (scan_in[3], hold at SS) | {PAIR} |
+| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | 99.8%, 99.0% | 99.8%, 98.7% |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | **25 of 30** (open), 20 of 20 | 26 of 30, 20 of 20 |
+| Spare cells | about 1% of placed cells | 456 in 38 clusters | 429 free, 27 used in clusters 00 to 05 | 456 in 38 clusters, as 1.0 |
+| Cells | planned 48,000 placed | 41,477 synthesised, 49,734 final | 41,212 synthesised (reference only), 49,734 final | 40,955 synthesised, 49,246 final |
+| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | 72.1 mW as reported (estimate) | **52.70 mW** as reported, 29.70 mW with the memories counted once (goal 53.0 mW, estimate) |
+| Clock arrival at each interface's port registers against 1.1, SS and FF | within 10 ps | | | **+22.1 ps** at SS, +12.3 ps at FF (open) |
+| Boundary arcs of the Liberty views against 1.1 | within 10 ps | | | **4,828 of 7,536** over at SS (open) |
+| LEF pins, layers and outline against 1.1 | equal | | | equal |
+| Ports of every run against 1.1, every cycle | equal | | | 18 runs equal |
+| Registers and ports against 1.1, gates as load enables | proved equal | | | equivalent |
 
 Open:
 
@@ -134,6 +163,31 @@ Open:
 - Hold at FF has 8.7 ps of slack, 0.1 ps under r11, on a shift hop into
   ingest's Gold register across a clock gate (r16). Release 1.1 leaves
   that path as it is.
+- Release 1.2, clock arrival (r23): the tree of the 1.2 netlist, built anew
+  with 708 buffers (808 in 1.1), reaches the port registers of the clk
+  interfaces 6.7 to 22.1 ps later at SS and 1.6 to 12.3 ps later at FF, over
+  the 10 ps limit on 19 of 40 figures. A buffer at the root brought an
+  earlier 1.2 tree within 7.7 ps, but it can only add delay (r22). Listed
+  in `tb/pending`; a modem tree must be balanced to 1.2's arrival
+  (`doc/integration.rst`, section 12).
+- Release 1.2, views (r23): 4,828 of the 7,536 boundary arcs at SS moved by
+  more than 10 ps against 1.1's, the largest on the estimate outputs at
+  the top of the load tables (up to 582 ps), which follow the routes of
+  wires of up to 110 um from their buffers to the east pins. Three layouts
+  were tried (r22). Listed in `tb/pending`; the LEF equals 1.1's.
+- Release 1.2, hold at FF is +2.6 ps (1.1: +8.7 ps), less than the 4 to
+  6 ps by which flat timing at a top can find a block's hold worse.
+- Release 1.2, limits of its own checks: the four mutant survivors of its
+  draw (12, 14, 19 and 30, r23) got no new test, since none changed a port
+  in any of the 18 runs and none can (the bound for 19 is argued, not
+  proved); no directed run pushes
+  and pops the descriptor queue in one cycle; a term dropped from a
+  register bank gate makes the proof end without an answer (exit 2, which
+  fails) rather than with a counterexample; the proof takes each memory
+  gate out and compares its enable with the 1.1 macro's chip enable, which
+  rests on the memory model's holding its output on an edge with ce low.
+  The floorplan repair of 1.2 left 7,245 xp cells, which the platform bars
+  for the later repairs, in the layout.
 - The sign-off equivalence and rtl checks compare functional mode only
   (scan held off). The scan chains of 1.1, the flag included, are checked
   by the own shift check on the final netlist.
@@ -145,28 +199,33 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with its
 ASAP7 platform, Verilator and OpenSTA.
 
 | Command | What it does |
-|---|---|
-| `make ci` | the test command: testbenches of 1.0 and 1.1 with coverage and mutants, pilot buffer port check, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
+|---|---|---|
+| `make ci` | the test command: testbenches of 1.0 and 1.1 alone; on 1.2 the testbench with coverage and mutants, pilot buffer port check, port traces against 1.1, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
 | `make place`, `make finish` | the flow to placement, or on through routing, extraction and the ECO stage to GDS, netlist and SPEF in `build/itria_ce/final` |
 | `make eco` | the ECO stage alone: repairs what fails at the sign-off parasitics and applies the edits in `eco/edits.txt` |
 | `make views`, `make handoff-views` | LEF abstract and Liberty views at SS, TT and FF in `build/itria_ce/views`, and copied into `views/` |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command on both releases and every own check; `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off command, and `SIGNOFF_FLAGS_1_1` to its run on 1.1 |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command on the three releases and every own check; `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off command, and `SIGNOFF_FLAGS_1_1` and `SIGNOFF_FLAGS_1_2` to its runs on 1.1 and 1.2 |
 | `make units-picture` | the unit picture above, from the routed DEF |
 | `make finish-1.1`, `make handoff-views-1.1` | release 1.1: the patched copies, the reference synthesis, the ECO on the final database of 1.0, and its GDS, netlist, SPEF, chain list and views |
 | `make check-function-1.1` | the testbench of 1.1, with coverage and mutants (`MUTANTS=1`), on the patched copies |
 | `make eco-count-1.1`, `make report-eco-paths-1.1`, `make compare-views-1.1` | the spares and taps of the 1.1 edits, the worst paths through the new logic, and the Liberty arcs of 1.1 against 1.0 |
+| `make finish-1.2`, `make handoff-views-1.2` | release 1.2: the patched copies and the whole flow in `build/itria_ce_1_2`, with its views |
+| `make check-function-1.2`, `make check-trace-1.2`, `make check-proof-1.2` | the 1.1 testbench on the 1.2 RTL with coverage and mutants, the port traces of the 1.1 and 1.2 RTL, and the proof of 1.2 against 1.1; the `-fault` targets show the last two failing on bad gates |
+| `make check-arrival-1.2`, `make compare-views-1.2`, `make compare-lef-1.2` | clock arrival at the port registers, the Liberty arcs and the LEF, each against 1.1 |
+| `make power-table-1.2`, `make power-idle-1.2` | the power by unit and class from the sign-off power check, and the power of the configuration window alone |
 
 `.ci/run` installs what a fresh machine lacks and runs `make ci`.
 
 ## Contents
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `doc/` | specification, interface, floorplan and clocking, design review, integration notes |
 | `rtl/`, `model/`, `tb/` | RTL, reference model and memory models, testbench |
 | `constraints/`, `flow/`, `tools/` | constraints by mode, layout scripts, tool command lines |
 | `eco/` | netlist edits on the spare cells for the ECO stage, and the RTL and testbench patches and edits of release 1.1 in `eco/1.1/` |
-| `views/` | LEF abstract and Liberty views at SS, TT and FF, as handed off, and those of 1.1 in `views/1.1/` |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, locked limits, pending items |
+| `revision/1.2/` | the RTL patch of release 1.2, its testbench of directed runs and its design description |
+| `views/` | LEF abstract and Liberty views at SS, TT and FF, as handed off, and those of 1.1 and 1.2 in `views/1.1/` and `views/1.2/` |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2 and of the idle power window, locked limits |
 | `tests/` | own checks: floorplan and spares, scan shift, reset, pilot buffer port, clock tree, abutment, pair timing, and the faults that each must catch |
 | `runs/` | run table and records |
