@@ -91,16 +91,16 @@ that 1.2 adds, on the routed netlist with its SPEF, setup at SS and hold at
 FF, in the functional and the shift mode. The worst of each kind are
 listed below in ps.
 
-=============================  =========================  ======  =====  ======  =====
-Gate                           Start of the setup path    Setup   Hold   Setup   Hold
-                                                          func    func   shift   shift
-=============================  =========================  ======  =====  ======  =====
-u_pilot_ram[0] memory gate     u_solver.sol_pram_re       +359.4  +128.2 +9545.6 +128.2
-u_coef_ram memory gate         u_seq.seq_coef_ce          +400.6  +99.8  +9586.8 +99.8
-u_est_ram[1] memory gate       u_ostage.ram_ce[1]         +568.3  +69.9  +9754.5 +69.9
-u_solver.u_gen_gate            u_solver.tag[4][4]         +133.7  +106.7 +9341.2 +106.7
-u_edet.u_power_gate            u_edet.square_valid        +580.4  +64.9  +9766.6 +64.9
-=============================  =========================  ======  =====  ======  =====
+==========================  =======================  ======  ======  =======  ======
+Gate                        Start of the setup path  Setup   Hold    Setup    Hold
+                                                     func    func    shift    shift
+==========================  =======================  ======  ======  =======  ======
+u_pilot_ram[0] memory gate  u_solver.sol_pram_re     +359.4  +128.2  +9545.6  +128.2
+u_coef_ram memory gate      u_seq.seq_coef_ce        +400.6  +99.8   +9586.8  +99.8
+u_est_ram[1] memory gate    u_ostage.ram_ce[1]       +568.3  +69.9   +9754.5  +69.9
+u_solver.u_gen_gate         u_solver.tag[4][4]       +133.7  +106.7  +9341.2  +106.7
+u_edet.u_power_gate         u_edet.square_valid      +580.4  +64.9   +9766.6  +64.9
+==========================  =======================  ======  ======  =======  ======
 
 The closest enable path of a memory gate is the pilot buffers' read
 request from the solver (+359.4 ps at SS), and the closest of all is the
