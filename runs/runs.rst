@@ -34,6 +34,7 @@ r20   38b08da     1.1 release   +23.6   0      +8.7    4         0      8,129   
 r21   38b08da     1.1 power     ..      ..     ..      ..        ..     ..        r21_power_of_1_1.rst
 r22   3850392     1.2 layouts   +21.4   0      +2.3    ..        0      8,046     r22_layouts_1_2.rst
 r23   1a30896     1.2 sign-off  +22.2   0      +2.6    ..        0      8,046     r23_signoff_1_2.rst
+r24   1ec718f     1.2 release   +22.2   0      +2.6    ..        0      8,046     r24_release_1_2.rst
 ====  ==========  ============  ======  =====  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The

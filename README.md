@@ -32,14 +32,16 @@ at SS, TT and FF are kept in `views/`, and those of release 1.1 in
 
 The releases are listed below. Releases 1.0 and 1.1 are not signed off:
 both end on the mutant draw over all modules alone, which catches 25 of 30
-against a bar of 26. Release 1.2 passed every check of its sign-off
-configuration in its recorded run (r23); its release run is r24.
+against a bar of 26. Release 1.2 ends **SIGNOFF PASS** under the release
+bars (r24), but two of its own checks against 1.1 fail, the clock arrival
+at the port registers and the Liberty arcs, each by more than its 10 ps,
+so it is not signed off at every target (Open, below).
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|---|
 | 1.0 | 8211be1 | r18 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | first release |
 | 1.1 | 38b08da | r20 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
-| 1.2 | 1ec718f | r24 | {R24_VERDICT} | power recovery: clock gates at the nine memories and 13 at register banks, HB cells for hold, a new layout; 52.70 mW as reported on the workload against 72.15 mW (estimate); clock arrival at the port registers and the Liberty arcs miss their 10 ps limits against 1.1 |
+| 1.2 | 1ec718f | r24 | SIGNOFF PASS under the release bars; two own checks against 1.1 missed (clock arrival, Liberty arcs) | power recovery: clock gates at the nine memories and 13 at register banks, HB cells for hold, a new layout; 52.70 mW as reported on the workload against 72.15 mW (estimate); clock arrival at the port registers and the Liberty arcs miss their 10 ps limits against 1.1 |
 
 Release 1.1 (`doc/specification.rst`, section 6.1) keeps the RTL and the
 build of 1.0 and adds its own RTL and testbench patches (`eco/1.1/`), a
@@ -101,6 +103,16 @@ them, and the mutant draw failed under the release bars. On 1.0 it ended
 SIGNOFF OPEN with the record of r17 passing (`runs/r20_release_1_1.rst`).
 The later commits add the ECO picture and the records of r20.
 
+**Release 1.2 is commit 1ec718f.** Its release run (r24, `make signoff
+THREADS=12 SIGNOFF_FLAGS_1_2=--release` from a fresh clone) rebuilt 1.0
+and 1.1 byte for byte, built 1.2 byte for byte as in r23, and ran the three
+configurations and every own check. On 1.2 the sign-off command ended
+SIGNOFF PASS with 31 checks passed, the power goal and the record of r23
+among them; on 1.0 and 1.1 it ended SIGNOFF OPEN on the mutant draw, as
+before. Every own check passed except the two listed misses of 1.2
+(`runs/r24_release_1_2.rst`). The later commits add the records of r24,
+the gate path report and the rebuild check.
+
 Figures through the memories rest on the typical-only SRAM models and are
 estimates. The figures of 1.0 come from run r17 on commit cefb744, the
 same layout as the release run r18, those of 1.1 from run r19, and those
@@ -113,16 +125,16 @@ run on that build.
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.7 ps | +2.6 ps |
 | New logic of 1.1, setup at SS and hold at FF | slack >= 0 | | +195.8 ps, +16.3 ps | as in the whole block |
 | Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps, +8.7 ps | +195.8 ps (flag D), +8.7 ps | +306.1 ps, +2.6 ps |
-| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | 239 ps (own check), 223 ps mean (sign-off) | 243 ps mean (sign-off) |
-| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | 30 ps (own check) | 25 ps (sign-off) |
+| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | 239 ps (own check), 223 ps mean (sign-off) | 259 ps (own check, r24), 243 ps mean (sign-off) |
+| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | 30 ps (own check) | 31 ps (own check, r24), 25 ps (sign-off) |
 | Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | 17,206 cycles | 17,206 cycles |
-| SLVT share | <= 32% of cells | 8.7% | 8.7% | .. |
+| SLVT share | <= 32% of cells | 8.7% | 8.7% | 7.6% (r24) |
 | Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS | 0.88% VDD, 0.87% VSS | 0.71% at worst |
 | Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um) | 21,940 um2, the same outline | 21,940 um2, the same outline |
 | Cells added, removed, moved, resized against 1.0 | 0 each | | 0, 0, 0, 0 (30 cells rewired, 65 nets rerouted) | not a target (new layout) |
 | Router and deck DRC, LVS | 0 | 0, pass | 0, pass | 0, pass |
-| LLR pins abut, south matches north | every pin | 265 of 265 | 265 of 265 | {ABUT} |
-| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst | 3.3 ps worst (scan_in[3], hold at SS) | {PAIR} |
+| LLR pins abut, south matches north | every pin | 265 of 265 | 265 of 265 | 265 of 265 (r24) |
+| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst | 3.3 ps worst (scan_in[3], hold at SS) | 5.8 ps worst (scan_in[6], hold at SS, r24) |
 | Coverage, lines and branches | >= 90% | 99.8%, 99.0% | 99.8%, 99.0% | 99.8%, 98.7% |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | **25 of 30** (open), 20 of 20 | 26 of 30, 20 of 20 |
 | Spare cells | about 1% of placed cells | 456 in 38 clusters | 429 free, 27 used in clusters 00 to 05 | 456 in 38 clusters, as 1.0 |
