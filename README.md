@@ -27,8 +27,8 @@ The RTL is frozen at commit eeb1e3e (ten lanes). The layout carries 456
 spare cells in 38 clusters, its scan chains are ordered by clock tree leaf,
 and the flow ends in an ECO stage on the routed database
 (`doc/floorplan.rst`, section 9). The LEF abstract and the Liberty views
-at SS, TT and FF are kept in `views/`, and those of release 1.1 in
-`views/1.1/`.
+at SS, TT and FF are kept in `views/`, and those of releases 1.1 and 1.2
+in `views/1.1/` and `views/1.2/`.
 
 The releases are listed below. Releases 1.0 and 1.1 are not signed off:
 both end on the mutant draw over all modules alone, which catches 25 of 30
@@ -38,7 +38,7 @@ at the port registers and the Liberty arcs, each by more than its 10 ps,
 so it is not signed off at every target (Open, below).
 
 | Release | Commit | Run | Verdict | What changed |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | 8211be1 | r18 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | first release |
 | 1.1 | 38b08da | r20 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
 | 1.2 | 1ec718f | r24 | SIGNOFF PASS under the release bars; two own checks against 1.1 missed (clock arrival, Liberty arcs) | power recovery: clock gates at the nine memories and 13 at register banks, HB cells for hold, a new layout; 52.70 mW as reported on the workload against 72.15 mW (estimate); clock arrival at the port registers and the Liberty arcs miss their 10 ps limits against 1.1 |
@@ -211,7 +211,7 @@ sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with its
 ASAP7 platform, Verilator and OpenSTA.
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make ci` | the test command: testbenches of 1.0 and 1.1 alone; on 1.2 the testbench with coverage and mutants, pilot buffer port check, port traces against 1.1, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
 | `make place`, `make finish` | the flow to placement, or on through routing, extraction and the ECO stage to GDS, netlist and SPEF in `build/itria_ce/final` |
 | `make eco` | the ECO stage alone: repairs what fails at the sign-off parasitics and applies the edits in `eco/edits.txt` |
@@ -231,7 +231,7 @@ ASAP7 platform, Verilator and OpenSTA.
 ## Contents
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `doc/` | specification, interface, floorplan and clocking, design review, integration notes |
 | `rtl/`, `model/`, `tb/` | RTL, reference model and memory models, testbench |
 | `constraints/`, `flow/`, `tools/` | constraints by mode, layout scripts, tool command lines |
