@@ -27,7 +27,7 @@ SYNTH_NETLIST   := $(BUILD)/synth/$(DESIGN).v
 SYNTH_INPUTS    := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) tools/flow.mk flow/config.mk flow/wire_rc.tcl \
                    flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl) \
-                   $(filter-out flow/config.mk,$(LAYOUT_CONFIG))
+                   $(filter-out flow/config.mk,$(LAYOUT_CONFIG)) $(FLOORPLAN_HOOKS)
 PLACE_INPUTS     = $(STAMPS)/floorplan.sha $(wildcard flow/scan_stitch.tcl) flow/spares.tcl $(PLACE_HOOKS)
 CTS_INPUTS       = $(STAMPS)/place.sha flow/cts.tcl flow/scan_order.tcl $(CTS_HOOKS)
 ROUTE_INPUTS     = $(STAMPS)/cts.sha flow/route.tcl
@@ -509,6 +509,59 @@ units-picture-1.2:
 # Each stage of 1.2 is the stage of 1.0 on the 1.2 build
 $(addsuffix -1.2,$(R12_TARGETS)): $(R12_SOURCE)/patched
 	+$(R12_MAKE) $(@:-1.2=)
+
+# ============================================================================
+# Release 1.3: the 1351.68 MHz grade of the 1.2 design
+# ============================================================================
+
+# The RTL of 1.3 is the patched copy of 1.2 with the patch of revision/1.3,
+# constrained at 739.8 ps by constraint files of its own. Its layout runs the
+# whole flow of 1.0 on the floorplan of 1.2, in a build folder and flow
+# variant of its own.
+R13          := $(CURDIR)/build/$(DESIGN)_1_3
+R13_SOURCE   := $(R13)/source
+R13_PATCHES  := revision/1.3/rtl.patch
+R13_RTL      := $(patsubst rtl/%,$(R13_SOURCE)/rtl/%,$(RTL_FILES))
+R13_VARIANT  := rev_1_3
+R13_LAYOUT   := flow/config_1_3.mk
+R13_SDC      := constraints/$(DESIGN)_1_3_func.sdc
+R13_FINAL    := $(R13)/final
+R13_HANDOFF  := views/1.3
+R13_CONFIG   := signoff/$(DESIGN)_1_3.toml
+R13_FLOOR    := flow/dont_use.tcl
+R13_PLACE    := flow/port_registers.tcl flow/memory_gates.tcl
+R13_TARGETS  := synth floorplan place cts route eco finish views handoff-views
+
+R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) RTL_FILES="$(R13_RTL)" FUNC_SDC=$(R13_SDC) \
+           LAYOUT_VARIANT=$(R13_VARIANT) LAYOUT_CONFIG=$(R13_LAYOUT) FLOORPLAN_HOOKS=$(R13_FLOOR) PLACE_HOOKS="$(R13_PLACE)" \
+           HANDOFF=$(R13_HANDOFF) SIGNOFF_CONFIG=$(R13_CONFIG) VIEW_TARGET=handoff-views-1.3 \
+           PILOT_DESIGN=revision/1.3/design.json PILOT_TB=$(R13_SOURCE)/tb
+
+.PHONY: source-1.3 units-picture-1.3 $(addsuffix -1.3,$(R13_TARGETS))
+
+# Patched copies: the 1.1 and 1.2 patches first, then that of 1.3
+source-1.3: $(R13_SOURCE)/patched
+
+$(STAMPS)/source_1_3.sha: FORCE
+	$(call refresh_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*)) $(R11_PATCHES) $(R12_PATCHES) $(R13_PATCHES))
+
+$(R13_SOURCE)/patched: $(STAMPS)/source_1_3.sha
+	rm -rf $(R13_SOURCE)
+	mkdir -p $(R13_SOURCE)
+	cp -r rtl tb $(R13_SOURCE)/
+	for patch_file in $(R11_PATCHES) $(R12_PATCHES) $(R13_PATCHES); do \
+	    patch -d $(R13_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch_file || exit 1; \
+	done
+	touch $@
+
+$(R13_RTL): $(R13_SOURCE)/patched
+
+units-picture-1.3:
+	+$(R13_MAKE) units-picture UNITS_PICTURE=doc/units_1_3.png
+
+# Each stage of 1.3 is the stage of 1.0 on the 1.3 build
+$(addsuffix -1.3,$(R13_TARGETS)): $(R13_SOURCE)/patched
+	+$(R13_MAKE) $(@:-1.3=)
 
 # ============================================================================
 # Checks and continuous integration
