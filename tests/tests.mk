@@ -315,16 +315,80 @@ $(addsuffix -1.2,$(R12_CHECK_TARGETS)): $(R12_SOURCE)/patched
 	+$(R12_MAKE) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS_1_2) $(@:-1.2=)
 
 # ============================================================================
+# Release 1.3: the checks of 1.0 on the 1.3 build
+# ============================================================================
+
+R13_CHECKS        := $(R13)/checks
+R13_CHECK_TARGETS := $(R12_CHECK_TARGETS)
+SIGNOFF_FLAGS_1_3 ?= $(SIGNOFF_FLAGS)
+
+.PHONY: $(addsuffix -1.3,$(R13_CHECK_TARGETS))
+
+$(addsuffix -1.3,$(R13_CHECK_TARGETS)): $(R13_SOURCE)/patched
+	+$(R13_MAKE) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS_1_3) $(@:-1.3=)
+
+# ============================================================================
+# Release 1.3: abstract against 1.2, paths and hold buffers by class
+# ============================================================================
+
+R13_CLASSES  := $(R13_CHECKS)/classes
+CLASS_SLACK  ?= 20
+CLASS_INPUTS := flow/report_classes.tcl flow/path_classes.py
+
+.PHONY: compare-lef-1.3 path-classes-1.2 path-classes-1.3 hold-classes-1.3
+
+# Pins, layers and outline as in 1.2
+compare-lef-1.3: flow/compare_lef.py
+	python3 flow/compare_lef.py $(R12_HANDOFF)/$(DESIGN).lef $(R13_HANDOFF)/$(DESIGN).lef
+
+# Endpoints under CLASS_SLACK ps, worst path each, grouped by class.
+# $(1) final folder, $(2) sign-off folder, $(3) mode, $(4) corner, $(5) max or min, $(6) report
+define path_classes
+	mkdir -p $(dir $(6))
+	test -s $(2)/parasitics/$(call upper,$(4)).spef \
+	    || { echo "path classes: $(2)/parasitics/$(call upper,$(4)).spef is missing; run the sign-off first"; exit 1; }
+	CLASS_LIB_FILES="$(call corner_lib_files,$(4))" CLASS_NETLIST=$(1)/$(DESIGN).v \
+	CLASS_SPEF=$(2)/parasitics/$(call upper,$(4)).spef CLASS_SDC=constraints/$(DESIGN)_1_3_$(3).sdc \
+	CLASS_CHECK=$(5) CLASS_SLACK_PS=$(CLASS_SLACK) CLASS_REPORT=$(6) \
+	    $(TIMING_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/report_classes.tcl \
+	    > $(6:.tsv=.log) 2>&1 || { tail -20 $(6:.tsv=.log); exit 1; }
+	grep '^path classes' $(6:.tsv=.log)
+	python3 flow/path_classes.py $(6) > $(6:.tsv=.txt)
+	head -20 $(6:.tsv=.txt)
+
+endef
+
+# The routed 1.2 block under the 1.3 constraints, setup at SS in both modes
+path-classes-1.2: $(CLASS_INPUTS)
+	$(foreach mode,func shift,$(call path_classes,$(R12_FINAL),$(R12_CHECKS)/signoff,$(mode),ss,max,$(R13_CLASSES)/r12_$(mode)_ss_max.tsv))
+
+# The routed 1.3 block, setup at SS and hold at FF in both modes
+path-classes-1.3: $(CLASS_INPUTS)
+	$(foreach mode,func shift,$(call path_classes,$(R13_FINAL),$(R13_CHECKS)/signoff,$(mode),ss,max,$(R13_CLASSES)/$(mode)_ss_max.tsv))
+	$(foreach mode,func shift,$(call path_classes,$(R13_FINAL),$(R13_CHECKS)/signoff,$(mode),ff,min,$(R13_CLASSES)/$(mode)_ff_min.tsv))
+
+# Hold buffers after the tree and in the final netlist
+hold-classes-1.3: flow/hold_classes.py
+	+$(R13_MAKE) $(R13_CLASSES)/cts.v
+	python3 flow/hold_classes.py $(R13_CLASSES)/cts.v $(R13_FINAL)/$(DESIGN).v
+
+$(R13_CLASSES)/cts.v: $(RESULTS)/4_cts.odb
+	mkdir -p $(dir $@)
+	$(FLOW_MAKE) $(notdir $<).v
+	mv $<.v $@
+
+# ============================================================================
 # Releases 1.0 and 1.1 rebuilt unchanged
 # ============================================================================
 
-# The final DEF, netlist and SPEF of both releases and the chain list of
+# The final DEF, netlist and SPEF of 1.0, 1.1 and 1.2 and the chain list of
 # 1.1 must come out byte for byte as in their release runs, and the views
 # as committed. make rebuilt-hashes writes the list from a build that did.
 REBUILT_LIST  := tests/rebuilt/releases.sha256
 REBUILT_FILES := $(patsubst $(CURDIR)/%,%,$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef \
                  $(R11_FINAL)/$(DESIGN).def $(R11_FINAL)/$(DESIGN).v $(R11_FINAL)/$(DESIGN).spef \
-                 $(R11_FINAL)/scan_chains.txt)
+                 $(R11_FINAL)/scan_chains.txt \
+                 $(R12_FINAL)/$(DESIGN).def $(R12_FINAL)/$(DESIGN).v $(R12_FINAL)/$(DESIGN).spef)
 
 .PHONY: check-rebuilt rebuilt-hashes
 
@@ -332,9 +396,10 @@ rebuilt-hashes:
 	echo "# written by make rebuilt-hashes from the build of a release run" > $(REBUILT_LIST)
 	sha256sum $(REBUILT_FILES) >> $(REBUILT_LIST)
 
-check-rebuilt: finish views finish-1.1 views-1.1
+check-rebuilt: finish views finish-1.1 views-1.1 finish-1.2 views-1.2
 	sha256sum -c --strict $(REBUILT_LIST)
 	for file in $(VIEW_FILES); do \
-	    cmp $(VIEWS)/$$file $(HANDOFF)/$$file && cmp $(R11_VIEWS)/$$file $(R11_HANDOFF)/$$file || exit 1; \
+	    cmp $(VIEWS)/$$file $(HANDOFF)/$$file && cmp $(R11_VIEWS)/$$file $(R11_HANDOFF)/$$file \
+	        && cmp $(R12)/views/$$file $(R12_HANDOFF)/$$file || exit 1; \
 	done
-	@echo "check-rebuilt: 1.0 and 1.1 rebuilt byte for byte"
+	@echo "check-rebuilt: 1.0, 1.1 and 1.2 rebuilt byte for byte"
