@@ -15,9 +15,9 @@ set row_y0    [[[lindex [$block getRows] 0] getBBox] yMin]
 set row_h     [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_w    [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# The register that drives a net, through at most two buffers or inverters
+# The register that drives a net, through buffers and inverters
 proc port_register_driver {net} {
-    for {set hop 0} {$hop < 3} {incr hop} {
+    for {set hop 0} {$hop < 6} {incr hop} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -39,11 +39,11 @@ proc port_register_driver {net} {
     return ""
 }
 
-# The registers that a net loads, through at most two buffers or inverters
+# The registers that a net loads, through buffers and inverters
 proc port_register_loads {net} {
     set found {}
     set nets [list $net]
-    for {set hop 0} {$hop < 3 && [llength $nets] > 0} {incr hop} {
+    for {set hop 0} {$hop < 6 && [llength $nets] > 0} {incr hop} {
         set next {}
         foreach each $nets {
             foreach iterm [$each getITerms] {

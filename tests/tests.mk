@@ -16,9 +16,9 @@ PLACED_NETLIST := $(BUILD)/place.v
 
 # Every step runs, even after a failure, and the table at the end gives each
 # result and time.
-CI_STEPS := check-bench check-bench-1.1 check-function-1.2 check-pilot-port-1.2 check-trace-1.2 \
-            check-place-1.2 check-equivalence-1.2 check-early-1.2 check-floorplan-1.2 check-scan-1.2 \
-            check-reset-1.2
+CI_STEPS := check-bench check-bench-1.1 check-bench-1.2 check-function-1.3 check-pilot-port-1.3 \
+            check-trace-1.3 check-survivors-1.3 check-place-1.3 check-equivalence-1.3 check-early-1.3 \
+            check-floorplan-1.3 check-scan-1.3 check-reset-1.3
 
 ci:
 	@mkdir -p $(CHECKS)
@@ -123,7 +123,11 @@ SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floo
                  check-feeds-1.2 signoff-run-1.2 check-clock-1.2 check-scan-final-1.2 check-floorplan-1.2 \
                  check-reset-1.2 check-abutment-1.2 check-pair-1.2 check-equivalence-1.2 \
                  check-trace-1.2 check-trace-1.2-fault check-proof-1.2 check-proof-1.2-fault \
-                 check-arrival-1.2 compare-views-1.2 compare-lef-1.2
+                 check-arrival-1.2 compare-views-1.2 compare-lef-1.2 \
+                 check-feeds-1.3 signoff-run-1.3 check-clock-1.3 check-scan-final-1.3 check-floorplan-1.3 \
+                 check-reset-1.3 check-abutment-1.3 check-pair-1.3 check-equivalence-1.3 \
+                 check-trace-1.3 check-trace-1.3-fault check-survivors-1.3 compare-lef-1.3 \
+                 path-classes-1.2 path-classes-1.3 hold-classes-1.3 power-table-1.3
 
 # The faults of the own checks damage the placed DEF and netlist and the
 # views, so those are built before the run. SIGNOFF_FLAGS takes --record
@@ -135,7 +139,27 @@ SIGNOFF_FLAGS_1_2 ?= $(SIGNOFF_FLAGS)
 signoff-run: finish views $(BUILD)/place.def $(PLACED_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff
 
-signoff: finish views finish-1.1 views-1.1 finish-1.2 views-1.2
+# The releases are built side by side, three flows of RELEASE_THREADS
+# threads each, 1.1 after 1.0 in one of them. Each flow runs serially in
+# its own build folder.
+RELEASE_THREADS ?= 5
+
+.PHONY: releases release-1.0 release-1.2 release-1.3
+
+releases: release-1.0 release-1.2 release-1.3
+
+release-1.0:
+	$(MAKE) --no-print-directory -j1 THREADS=$(RELEASE_THREADS) finish views finish-1.1 views-1.1 \
+	    $(BUILD)/place.def $(PLACED_NETLIST)
+
+release-1.2: $(R12_SOURCE)/patched
+	+$(R12_MAKE) -j1 THREADS=$(RELEASE_THREADS) finish views place $(R12)/place.v
+
+release-1.3: $(R13_SOURCE)/patched
+	+$(R13_MAKE) -j1 THREADS=$(RELEASE_THREADS) finish views place $(R13)/place.v
+
+signoff:
+	$(MAKE) --no-print-directory -j3 releases
 	@mkdir -p $(CHECKS)
 	@: > $(CHECKS)/signoff.txt
 	@status=0; passed=0; failed=0; \
@@ -273,7 +297,7 @@ include tools/proof_1_2.mk
 IDLE_CONFIG := signoff/$(DESIGN)_idle.toml
 R12_CHECKS  := $(R12)/checks
 
-.PHONY: power-table-1.1 power-table-1.2 power-idle-1.1 power-idle-1.2
+.PHONY: power-table-1.1 power-table-1.2 power-table-1.3 power-idle-1.1 power-idle-1.2
 
 # $(1) power check folder, $(2) routed netlist, $(3) output
 define power_table
@@ -285,6 +309,9 @@ power-table-1.1: flow/power_table.py
 
 power-table-1.2: flow/power_table.py
 	$(call power_table,$(R12_CHECKS)/signoff,$(R12_FINAL)/$(DESIGN).v,$(R12_CHECKS)/power_table.rst)
+
+power-table-1.3: flow/power_table.py
+	$(call power_table,$(R13)/checks/signoff,$(R13_FINAL)/$(DESIGN).v,$(R13)/checks/power_table.rst)
 
 # $(1) release folder under build, $(2) design json, $(3) output folder
 define power_idle
@@ -305,7 +332,7 @@ power-idle-1.2: finish-1.2 $(R12_SOURCE)/patched flow/power_table.py
 
 # Each check of 1.0 runs in a make of its own on the 1.2 build folder, RTL,
 # layout settings, views and sign-off configuration.
-R12_CHECK_TARGETS := check-function check-pilot-port check-place check-equivalence check-early \
+R12_CHECK_TARGETS := check-bench check-function check-pilot-port check-place check-equivalence check-early \
                      check-floorplan check-scan check-reset check-clock check-scan-final check-feeds \
                      check-abutment check-pair signoff-run
 
@@ -326,6 +353,13 @@ SIGNOFF_FLAGS_1_3 ?= $(SIGNOFF_FLAGS)
 
 $(addsuffix -1.3,$(R13_CHECK_TARGETS)): $(R13_SOURCE)/patched
 	+$(R13_MAKE) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS_1_3) $(@:-1.3=)
+
+# ============================================================================
+# Release 1.3: transfer traces against 1.2, tests of the mutant survivors
+# ============================================================================
+
+include tests/trace/trace_1_3.mk
+include tests/survivors/survivors.mk
 
 # ============================================================================
 # Release 1.3: abstract against 1.2, paths and hold buffers by class
