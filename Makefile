@@ -161,7 +161,9 @@ ECO         := $(BUILD)/eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/eco
 ECO_EDITS   := eco/edits.txt
-ECO_INPUTS   = $(STAMPS)/finish.sha flow/eco.tcl $(ECO_EDITS)
+ECO_REPAIR_SLEW ?= 0
+ECO_SLEW     = $(if $(filter 1,$(ECO_REPAIR_SLEW)),$(ECO)/slew_drivers.txt)
+ECO_INPUTS   = $(STAMPS)/finish.sha flow/eco.tcl $(ECO_EDITS) $(if $(ECO_SLEW),flow/slew_drivers.tcl)
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.def
@@ -188,12 +190,21 @@ $(ECO)/SS.spef: $(ROUTED)/$(DESIGN).def $(ROUTED)/$(DESIGN).gds
 $(STAMPS)/eco.sha: $(RESULTS)/6_final.def FORCE
 	$(call refresh_stamp,$@,$(ECO_INPUTS))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha $(ECO)/SS.spef
+# A release with ECO_REPAIR_SLEW=1 also lists the drivers of nets over the
+# slew limit at SS, timed as sign-off times them, and the ECO sizes them up.
+$(ECO)/slew_drivers.txt: $(ECO)/SS.spef $(RESULTS)/6_final.def flow/slew_drivers.tcl
+	SLEW_LIB_FILES="$(call corner_lib_files,ss)" SLEW_NETLIST=$(RESULTS)/6_final.v SLEW_SPEF=$(ECO)/SS.spef \
+	SLEW_SDC=$(FUNC_SDC) SLEW_DRIVERS=$@ \
+	    $(TIMING_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/slew_drivers.tcl \
+	    > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	grep '^slew drivers' $(@:.txt=.log)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha $(ECO)/SS.spef $(ECO_SLEW)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS)
 	ln -sf $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
-	ECO_SPEF_DIR=$(ECO) ECO_EDITS=$(CURDIR)/$(ECO_EDITS) ECO_REPORT=$(ECO)/eco_changes.rpt \
+	ECO_SPEF_DIR=$(ECO) ECO_EDITS=$(CURDIR)/$(ECO_EDITS) ECO_REPORT=$(ECO)/eco_changes.rpt ECO_SLEW_DRIVERS=$(ECO_SLEW) \
 	    $(call run_final_script,flow/eco.tcl,6_eco)
 	cat $(ECO)/eco_changes.rpt | head -3
 
@@ -534,7 +545,7 @@ R13_TARGETS  := synth floorplan place cts route eco finish views handoff-views
 
 R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13) RTL_FILES="$(R13_RTL)" FUNC_SDC=$(R13_SDC) \
            LAYOUT_VARIANT=$(R13_VARIANT) LAYOUT_CONFIG=$(R13_LAYOUT) FLOORPLAN_HOOKS=$(R13_FLOOR) PLACE_HOOKS="$(R13_PLACE)" \
-           HANDOFF=$(R13_HANDOFF) SIGNOFF_CONFIG=$(R13_CONFIG) VIEW_TARGET=handoff-views-1.3 \
+           HANDOFF=$(R13_HANDOFF) SIGNOFF_CONFIG=$(R13_CONFIG) VIEW_TARGET=handoff-views-1.3 ECO_REPAIR_SLEW=1 \
            PILOT_DESIGN=revision/1.3/design.json PILOT_TB=$(R13_SOURCE)/tb
 
 .PHONY: source-1.3 units-picture-1.3 $(addsuffix -1.3,$(R13_TARGETS))

@@ -135,10 +135,51 @@ set_dont_use $::env(DONT_USE_CELLS)
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 set repair_setup [expr {$setup_before < 0}]
 set repair_hold  [expr {$hold_before < 0}]
-set repair       [expr {$repair_setup || $repair_hold}]
+
+# A release may list the drivers of nets whose slew at SS breaks the limit
+# by the sign-off timer, which this timer reads lower on long wires. Each is
+# given twice its drive.
+set slew_drivers {}
+if {[info exists ::env(ECO_SLEW_DRIVERS)] && $::env(ECO_SLEW_DRIVERS) ne ""} {
+  set handle [open $::env(ECO_SLEW_DRIVERS)]
+  set slew_drivers [split [string trim [read $handle]] \n]
+  close $handle
+  eco_note "slew: [llength $slew_drivers] drivers to size up"
+}
+set repair_slew [expr {[llength $slew_drivers] > 0}]
+
+proc eco_stronger {name} {
+  if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} $name -> kind drive vt]} {
+    error "eco: no stronger cell for $name"
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${kind}x(\\d+)f?_ASAP7_75t_${vt}\$" [$master getName] -> other]
+          && $other >= 2 * $drive && ($best eq "" || $other < $best_drive)} {
+        set best $master
+        set best_drive $other
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no stronger cell for $name"
+  }
+  return $best
+}
+
+set repair [expr {$repair_setup || $repair_hold || $repair_slew}]
 if {$repair || $edits > 0} {
   remove_fillers
   global_route -start_incremental
+  foreach name $slew_drivers {
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} {
+      error "eco: no slew driver $name"
+    }
+    $instance swapMaster [eco_stronger [[$instance getMaster] getName]]
+  }
   if {$repair_setup} {
     repair_timing -setup -verbose
   }
