@@ -297,6 +297,46 @@ are listed below.
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 
 
+Release 1.3 is the 1351.68 MHz grade of the 1.2 design (specification,
+section 6.3). It was reviewed in the same way, and the faults found are
+listed below. These rows S1 to S4 are those of release 1.3.
+
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| ID  | Failing case                         | Severity | Fix                                  | Covered by             |
++=====+======================================+==========+======================================+========================+
+| S1  | The grade lets a symbol's last       | Serious  | Streams and APB transfers are        | transfer traces of 1.2 |
+|     | estimate come up to 16 cycles later, |          | compared transfer by transfer, in    | and 1.3 over the       |
+|     | and BUSY falls with the closing      |          | order and value, with a STATUS read  | locked and directed    |
+|     | beat, so APB transfers after a close |          | that returns BUSY allowed to repeat. | runs, seen failing on  |
+|     | may start a pclk cycle later and a   |          | Only the LLR bus is compared in      | a changed beat and on  |
+|     | STATUS poll may read BUSY once more. |          | every cycle, and the lateness of     | a third LLR stage      |
+|     | A comparison of APB in every cycle   |          | each symbol's last estimate is       |                        |
+|     | then fails a correct design.         |          | measured.                            |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| S2  | A register on the path from the      | Serious  | A register on an operand or data     | locked testbench bit-  |
+|     | pilot read registers to the window   |          | path gets its twin on the tags and   | exact at 739.8 ps with |
+|     | rings delays the window load by one  |          | control that travel with it, and no  | the symbol spacing     |
+|     | edge. The tap issued in the cycle    |          | register may cost a cycle between    | figure, directed run   |
+|     | after its load, the normal case at   |          | passes. In 1.3 no register was added | passes_back_to_back    |
+|     | the start of a pass, then reads the  |          | in the solver, since synthesis at    |                        |
+|     | old word.                            |          | 739.8 ps meets its paths (section    |                        |
+|     |                                      |          | 6.3 of the specification).           |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| S3  | With the limits of 1.3 alone the IR  | Serious  | The floorplan of 1.2 is kept, grid,  | feed check on the 1.3  |
+|     | check feeds each rail over its whole |          | supply pins and feed points          | DEF, sign-off IR drop  |
+|     | M7 pins and reads low. With the 1.2  |          | included, and the 1.3 configuration  | at the 1.3 power, LEF  |
+|     | feed points and a moved grid the     |          | includes the feed points. No macro   | of 1.3 against 1.2     |
+|     | points miss the straps, and moved M7 |          | moves.                               |                        |
+|     | straps change the supply pins of the |          |                                      |                        |
+|     | LEF.                                 |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| S4  | A block closed with +5 ps of hold at | Medium   | Hold at FF is at least +6 ps in both | sign-off timing        |
+|     | FF can show -1 ps in the modem's     |          | modes.                               | figures, pair timing   |
+|     | flat timing, which finds a block's   |          |                                      | on the 1.3 views       |
+|     | hold 4 to 6 ps worse.                |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+
+
 2. Coverage
 ===========
 

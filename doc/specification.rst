@@ -28,6 +28,10 @@ needs a reason from a report, a review or a failing test.
 Release 1.0 is built from that RTL. Release 1.1 adds the pilot peak flag of
 section 3.4 as a metal-only change on the spare cells of the 1.0 layout,
 and its RTL change is kept as a patch on the frozen RTL (section 6.1).
+Release 1.2 lowers the power of 1.1 with clock gates and a new layout
+(sections 6.2 and 7). Release 1.3 is the same design as a faster grade,
+clocked at 1351.68 MHz (739.8 ps), for modems whose core clock runs at
+eleven times the 122.88 MHz sample rate (section 6.3).
 
 2. Processing
 =============
@@ -541,6 +545,75 @@ Release 1.2 applies its RTL change as a second patch to the patched copy of
 1.1, and runs the whole flow from synthesis in its own build folder and flow
 variant, so 1.0 and 1.1 still rebuild unchanged. The constraint files are
 those of 1.1.
+
+6.3 Release 1.3
+---------------
+
+Release 1.3 is the 1.2 design clocked at 1351.68 MHz. Its function,
+registers, streams, pins and outline are those of 1.2, so a modem places
+the grade it needs in the same column without a floorplan change. Release
+1.2 remains the 1228.8 MHz grade.
+
+The clocks and the port budgets are listed below. Each budget keeps its
+share of the period, and the LLR bus is still split evenly with the
+abutted neighbour. Setup is met at SS with 5% OCV and 25 ps of
+uncertainty, and hold at SS and FF with 8 ps, at FF by at least 6 ps in
+both modes.
+
+========================  ==================  ==================
+Clock or interface        Release 1.2         Release 1.3
+========================  ==================  ==================
+clk, functional mode      813.8 ps            739.8 ps
+clk, scan shift           10 ns               10 ns
+pclk                      10 ns               10 ns
+LLR bus, in and out       407 ps              370 ps
+Pilot stream              366 ps              333 ps
+Estimate streams          326 ps              296 ps
+APB3                      5 ns                5 ns
+========================  ==================  ==================
+
+Timed at 739.8 ps, the routed 1.2 block failed in eight classes of
+one-stage paths in the lanes, the window load choice, the detector and the
+descrambler, all between registers (run record r25). Synthesised for
+739.8 ps, the same logic meets the period with faster adders, so no
+pipeline register was added to the solver, the detector or ingest, and no
+tag needs a twin. The solver starts each pass in the cycle after the
+previous one ends, as in 1.2, and its cycles are those of section 3.3.
+
+The one register added is a skid register in each estimate reader. In
+1.2, ``est_*_ready`` enters the pop of the landing buffer, which moves the
+read pointer, the valid bits and the output clock gate. In 1.3 the buffer
+pops on registered state alone. A beat popped while the output register
+is held waits in the skid register (128 data bits and the tag), and the
+output register takes the skid register ahead of the buffer. The ready
+input then loads only the output register, the skid register and the
+three-bit beat count. The beat count keeps a skid beat's credit until the
+output register takes it, so the reads, and every beat, leave in the
+cycles of 1.2.
+
+The latency of each interface is that of 1.2, as listed below. A symbol's
+last estimate may come up to 16 cycles later than in 1.2 by the targets of
+the grade, and comes 0 cycles later in every locked and directed run of
+the transfer trace comparison.
+
+=====================  =======================================  ==========
+Interface              Latency                                  Against 1.2
+=====================  =======================================  ==========
+LLR bus                two register stages                      equal
+Pilot stream           ``pil_ready`` and input register         equal
+Estimate streams       beats and closing beats in the cycles    0 cycles
+                       of 1.2
+APB3                   transfers and read data of 1.2           equal
+=====================  =======================================  ==========
+
+The layout keeps the floorplan of 1.2: outline, signal and supply pins,
+the M5 to M7 grid and its feed points, the LLR strips, the spare clusters
+and the scan order by clock leaf. No macro moves. The registers behind the
+estimate outputs and the pilot inputs are placed at their pins after
+global placement, so that the 296 ps and 333 ps budgets cover the port
+wires only. Every memory and register bank gate of 1.2 stays. The dont-use
+list of the later steps also holds for the repair of the floorplan step,
+and the hold repair uses buffers, so the layout has no xp cell.
 
 7. Power
 ========
