@@ -41,3 +41,17 @@ itria_ce-1.2,setup_slack_ns,0.022151
 itria_ce-1.2,synth_cells,40955
 itria_ce-1.2,timed_endpoints,45317
 itria_ce-1.2,wire_length_um,375529
+itria_ce-1.3,bench_symbol_cycles,17206
+itria_ce-1.3,cell_area_um2,8370.66
+itria_ce-1.3,core_area_um2,21228.5
+itria_ce-1.3,die_area_um2,21940
+itria_ce-1.3,excepted_endpoints,856
+itria_ce-1.3,exceptions,16
+itria_ce-1.3,hold_slack_ns,0.008001
+itria_ce-1.3,max_delays_ns,10.7398
+itria_ce-1.3,period_ns,0.7398
+itria_ce-1.3,power_mw,57.656
+itria_ce-1.3,setup_slack_ns,0.026098
+itria_ce-1.3,synth_cells,43224
+itria_ce-1.3,timed_endpoints,46441
+itria_ce-1.3,wire_length_um,401524
