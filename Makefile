@@ -192,7 +192,7 @@ $(STAMPS)/eco.sha: $(RESULTS)/6_final.def FORCE
 
 # A release with ECO_REPAIR_SLEW=1 also lists the drivers of nets over the
 # slew limit at SS, timed as sign-off times them, and the ECO sizes them up.
-$(ECO)/slew_drivers.txt: $(ECO)/SS.spef $(RESULTS)/6_final.def flow/slew_drivers.tcl
+$(ECO)/slew_drivers.txt: $(STAMPS)/eco.sha $(ECO)/SS.spef
 	SLEW_LIB_FILES="$(call corner_lib_files,ss)" SLEW_NETLIST=$(RESULTS)/6_final.v SLEW_SPEF=$(ECO)/SS.spef \
 	SLEW_SDC=$(FUNC_SDC) SLEW_DRIVERS=$@ \
 	    $(TIMING_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/slew_drivers.tcl \

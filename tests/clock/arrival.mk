@@ -10,7 +10,7 @@ ARRIVAL           := $(CHECKS)/arrival
 R11_ARRIVAL       := $(R11)/checks/arrival
 R12_ARRIVAL       := $(R12)/checks/arrival
 
-.PHONY: arrival check-arrival-1.1 check-arrival-1.2 compare-views-1.2 compare-lef-1.2
+.PHONY: arrival arrival-1.3 check-arrival-1.1 check-arrival-1.2 compare-views-1.2 compare-lef-1.2
 
 # ============================================================================
 # Clock arrival at the port registers
@@ -61,6 +61,11 @@ check-arrival-1.2: $(foreach corner,$(ARRIVAL_CORNERS),$(R11_ARRIVAL)/arrival_$(
                    tests/clock/compare_arrival.py
 	+$(R12_MAKE) arrival
 	$(call compare_arrival,$(R11_ARRIVAL),$(R12_ARRIVAL))
+
+# 1.3 has no arrival limit against 1.2; its arrivals are reported for the
+# integration notes, from its own build.
+arrival-1.3:
+	+$(R13_MAKE) arrival
 
 # ============================================================================
 # Hand-off views of 1.2 against 1.1
