@@ -591,3 +591,97 @@ SS      4,828 of 7,536       est_int_data[113] fall slew, 582 ps
 TT      4,747 of 7,536       est_int_data[113] fall slew, 639 ps
 FF      4,600 of 7,536       est_int_data[113] fall slew, 672 ps
 ======  ===================  ===================================
+
+13. Release 1.3
+===============
+
+Release 1.3 is the 1.2 design clocked at 1351.68 MHz (739.8 ps), for modems
+whose core clock runs at eleven times the sample rate (ITRIA-CE
+specification, section 6.3). Its footprint, pins, pin layers, supply pins,
+grid and feed points are those of 1.2, and its function, registers and
+streams are those of 1.2, so the chip takes it in place of 1.2 with no
+change to its floorplan. Sections 1 to 12 hold for 1.3 except where this
+section says otherwise.
+
+13.1 Clocks and budgets
+-----------------------
+
+The core clock runs at 739.8 ps in functional mode, and scan shift and pclk
+at 10 ns as before. Each port budget keeps its share of the period, and the
+neighbours must leave the block the budgets listed below, with every
+minimum delay at 0. The constraint files are
+``constraints/itria_ce_1_3_func.sdc`` and
+``constraints/itria_ce_1_3_shift.sdc``.
+
+====================================  =====  =========  ==========
+Ports                                 Clock  Input max  Output max
+====================================  =====  =========  ==========
+llr_in_*, llr_out_*                   clk    370 ps     370 ps
+pil_*                                 clk    333 ps     333 ps
+est_srv_*, est_int_*                  clk    296 ps     296 ps
+apb_*                                 pclk   5 ns       5 ns
+rst_n, scan ports on clk              clk    370 ps     370 ps
+presetn, scan ports on pclk           pclk   370 ps     370 ps
+====================================  =====  =========  ==========
+
+The mean clock arrival at the port registers of each interface, which the
+chip tree must balance, is listed below for the routed block of 1.3
+(``make arrival-1.3``). It lies within 14 ps of 1.2's at SS and 10 ps at
+FF.
+
+===========  ==========================  ==========================
+Interface    SS, ps (min, mean, max)     FF, ps (min, mean, max)
+===========  ==========================  ==========================
+llr_in       220.5, 231.7, 232.7         129.9, 138.8, 140.1
+llr_out      221.3, 231.6, 233.7         133.3, 137.5, 139.7
+pil          227.4, 229.4, 231.7         132.5, 134.5, 136.5
+est_srv      223.7, 233.1, 234.9         132.7, 139.4, 140.8
+est_int      226.2, 234.0, 236.4         131.0, 136.0, 138.0
+apb (pclk)   86.2, 86.7, 87.2            48.8, 49.7, 51.0
+===========  ==========================  ==========================
+
+13.2 Latency
+------------
+
+The latency of every interface is that of 1.2. The LLR bus keeps its two
+stages, and ``pil_ready`` and the pilot input register are those of 1.2.
+In each of the twelve locked and four directed runs of the transfer trace
+comparison (``make check-trace-1.3``), every stream beat and APB transfer
+of 1.3 equals that of 1.2 in order and value, the LLR bus is equal in
+every cycle, and each symbol's last estimate leaves in the same cycle as
+in 1.2. ``STATUS.PEAK`` behaves as in 1.1. The estimate streams now take ``est_*_ready`` into a
+skid register, so a sink may drive ready from a register or from logic
+within the 296 ps budget.
+
+13.3 Power and supply
+---------------------
+
+The sign-off power check of 1.3 ran the workload of the locked testbench
+at 739.8 ps, at TT. The current is the instance power at 0.7 V. The
+figures below rest on the typical-only memory models and are estimates.
+
+============================  ==========  ==========
+Figure                        1.2 (r23)   1.3 (r27)
+============================  ==========  ==========
+Workload, as reported         52.70 mW    57.66 mW
+Workload, instance power      29.70 mW    32.36 mW
+Mean current per rail         42.4 mA     46.2 mA
+Static IR drop, VDD and VSS   0.71%       0.76%, 0.70%
+============================  ==========  ==========
+
+At the same activity, 1.2's instance power scales with the clock to
+32.67 mW. Release 1.3 draws 32.36 mW with 280 more registers (the skid
+registers) and 637 more hold buffers, which are plain buffers where 1.2
+used HB delay cells (``runs/r27_signoff_1_3.rst``). A column of four instances of 1.3 draws
+129.4 mW with the memories counted once. The IR drop is that of the sign-off
+check fed at the modem's M8 crossings (section 2), on the grid of 1.2.
+
+13.4 Views
+----------
+
+The LEF abstract of 1.3 has the pins, pin layers, obstruction layers and
+outline of 1.2 (``make compare-lef-1.3``), and its Liberty views at SS, TT
+and FF are in ``views/1.3/``, written one corner a session. A top that
+uses 1.3 must be timed with these views at 739.8 ps. The pair timing of
+two abutted instances with the views agrees with the flat timing of the
+routed netlists within 7.7 ps at every corner (``make check-pair-1.3``).

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 r25: the routed 1.2 block at 739.8 ps, by class
-==============================================
+===============================================
 
 Before the RTL of 1.3 was fixed, the routed netlist of release 1.2 (commit
 1ec718f, the layout of r23 and r24) was timed at SS with the sign-off
@@ -16,25 +16,24 @@ Failing classes
 In the functional mode 385 endpoints fail, in the eight classes below. The
 shift mode has none.
 
-==================================  =====  ========  ========  ===============================
-Class (start to end)                Count  Worst ps  TNS ps    Fix at its cause
-==================================  =====  ========  ========  ===============================
-Coefficient word to the ten lanes     124     -51.8   -3245.8  synthesis at 739.8 ps
+==========================================  =====  ========  ========  ====================
+Class (start to end)                        Count  Worst ps  TNS ps    Fix at its cause
+==========================================  =====  ========  ========  ====================
+Coefficient word to the ten lanes             124     -51.8   -3245.8  synthesis at 739.8 ps
 (``g_slot.coef`` to ``low``, ``high``)
-Window load choice                     62     -51.8   -2142.3  synthesis at 739.8 ps
-(``next_step``, ``active_step`` to
-``tag``, ``tag_valid``, pilot address)
-Lane product add                       40     -51.5   -1178.3  synthesis at 739.8 ps
+Window load choice (``next_step``,             62     -51.8   -2142.3  synthesis at 739.8 ps
+``active_step`` to ``tag``, ``tag_valid``,
+pilot address)
+Lane product add                               40     -51.5   -1178.3  synthesis at 739.8 ps
 (``low``, ``high`` to ``product``)
-Detection arithmetic (``u_edet``)      43     -51.1   -1214.6  synthesis at 739.8 ps
-Operand register to the lanes           6     -48.2    -133.4  synthesis at 739.8 ps
+Detection arithmetic (``u_edet``)              43     -51.1   -1214.6  synthesis at 739.8 ps
+Operand register to the lanes                   6     -48.2    -133.4  synthesis at 739.8 ps
 (``g_slot.pilot`` to ``low``, ``high``)
-Descrambled pilots into detection      64     -43.1   -1398.0  synthesis at 739.8 ps
+Descrambled pilots into detection              64     -43.1   -1398.0  synthesis at 739.8 ps
 (``ing_z`` to ``u_edet.sums``)
-Lane accumulate                        36     -41.6    -576.1  synthesis at 739.8 ps
-(``first_p2`` to ``acc``)
-Descrambling (``u_ingest``)            10     -32.7    -190.0  synthesis at 739.8 ps
-==================================  =====  ========  ========  ===============================
+Lane accumulate (``first_p2`` to ``acc``)      36     -41.6    -576.1  synthesis at 739.8 ps
+Descrambling (``u_ingest``)                    10     -32.7    -190.0  synthesis at 739.8 ps
+==========================================  =====  ========  ========  ====================
 
 Every failing path is a register-to-register path of one stage: a 14 by 5
 multiply, an add of 23 or 25 bits, the detector's squares and sums, or the

@@ -366,7 +366,7 @@ include tests/survivors/survivors.mk
 # ============================================================================
 
 R13_CLASSES  := $(R13_CHECKS)/classes
-CLASS_SLACK  ?= 20
+CLASS_SLACK  ?= 40
 CLASS_INPUTS := flow/report_classes.tcl flow/path_classes.py
 
 .PHONY: compare-lef-1.3 path-classes-1.2 path-classes-1.3 hold-classes-1.3
