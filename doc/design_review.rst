@@ -351,5 +351,8 @@ the 1.1 ECO run in the runs table. The frozen check and its goals belong to
 the 1.1 configuration of the sign-off command, which compares the 1.1
 layout with the final layout of 1.0. The equivalence proof of the 1.2 RTL
 against 1.1, the port traces of the two RTLs, the clock arrival check and
-the comparison of views are own scripts of release 1.2. A finding is
-closed when the runs that cover it pass in a full sign-off build.
+the comparison of views are own scripts of release 1.2. The transfer
+traces of the 1.2 and 1.3 RTL, the feed check and the LEF comparison of
+1.3 are own scripts of release 1.3, and passes_back_to_back is a run of
+its directed testbench. A finding is closed when the runs that cover it
+pass in a full sign-off build.
