@@ -3,7 +3,8 @@
 ITRIA-CE detects the DMRS ports in use and estimates the channel of every
 active port for one NR downlink component carrier of up to 273 PRBs at
 30 kHz spacing, on four receive antennas. It is an arrayable ASAP7 hard
-macro of 123.12 x 178.2 um clocked at 1228.8 MHz, with nine SRAM macros,
+macro of 123.12 x 178.2 um clocked at 1228.8 MHz, or at 1351.68 MHz as the
+faster grade of release 1.3, with nine SRAM macros,
 ten complex-by-real MAC lanes in five slots and a 265-bit LLR bus that
 passes north to south through it in two register stages. The modem places
 four instances in a column.
@@ -27,21 +28,24 @@ The RTL is frozen at commit eeb1e3e (ten lanes). The layout carries 456
 spare cells in 38 clusters, its scan chains are ordered by clock tree leaf,
 and the flow ends in an ECO stage on the routed database
 (`doc/floorplan.rst`, section 9). The LEF abstract and the Liberty views
-at SS, TT and FF are kept in `views/`, and those of releases 1.1 and 1.2
-in `views/1.1/` and `views/1.2/`.
+at SS, TT and FF are kept in `views/`, and those of releases 1.1, 1.2 and
+1.3 in `views/1.1/`, `views/1.2/` and `views/1.3/`.
 
 The releases are listed below. Releases 1.0 and 1.1 are not signed off:
 both end on the mutant draw over all modules alone, which catches 25 of 30
 against a bar of 26. Release 1.2 ends **SIGNOFF PASS** under the release
 bars (r24), but two of its own checks against 1.1 fail, the clock arrival
 at the port registers and the Liberty arcs, each by more than its 10 ps,
-so it is not signed off at every target (Open, below).
+so it is not signed off at every target (Open, below). Release 1.3, the
+1351.68 MHz grade of 1.2, ends **SIGNOFF PASS** under the release bars
+(r28), and every own check of 1.3 passed.
 
 | Release | Commit | Run | Verdict | What changed |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | 8211be1 | r18 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | first release |
 | 1.1 | 38b08da | r20 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
 | 1.2 | 1ec718f | r24 | SIGNOFF PASS under the release bars; two own checks against 1.1 missed (clock arrival, Liberty arcs) | power recovery: clock gates at the nine memories and 13 at register banks, HB cells for hold, a new layout; 52.70 mW as reported on the workload against 72.15 mW (estimate); clock arrival at the port registers and the Liberty arcs miss their 10 ps limits against 1.1 |
+| 1.3 | 5a82dcb | r28 | SIGNOFF PASS under the release bars; every own check passed | the 1351.68 MHz grade of 1.2 (739.8 ps): a skid register in each estimate reader, synthesis and a new layout at 739.8 ps on the floorplan of 1.2, port registers at their pins; the same function, cycles, pins and outline as 1.2; 57.66 mW as reported (estimate) |
 
 Release 1.1 (`doc/specification.rst`, section 6.1) keeps the RTL and the
 build of 1.0 and adds its own RTL and testbench patches (`eco/1.1/`), a
@@ -67,6 +71,30 @@ traces of both RTLs over the twelve locked and six directed runs
 RTL with each gate taken as the load enable of its registers, the clock
 arrival at the port registers, and the views. What changed for the chip
 team is in `doc/integration.rst`, section 12.
+
+Release 1.3 (`doc/specification.rst`, section 6.3) is the 1.2 design
+clocked at 1351.68 MHz (739.8 ps) for modems whose core clock runs at
+eleven times the sample rate. Its RTL is the patched copy of 1.2 with the
+patch of `revision/1.3/`, which adds a skid register to each estimate
+reader, so that `est_*_ready` loads only the output and skid registers and
+the beat count. Timed at 739.8 ps, the routed 1.2 block failed in eight
+classes of one-stage paths (run r25), all met by synthesis at 739.8 ps, so
+no other register was added. The whole flow runs in `build/itria_ce_1_3`
+(flow variant `rev_1_3`, settings `flow/config_1_3.mk`, constraints
+`constraints/itria_ce_1_3_*.sdc`) on the floorplan of 1.2, with the
+estimate and pilot port registers placed at their pins, no xp cell, and
+an ECO stage that sizes up the drivers of nets over the slew limit as the
+sign-off timer finds them. Its own checks compare it with 1.2: transfer
+traces over the twelve locked and four directed runs
+(`revision/1.3/itria_tb_grade.sv`), the LEF, and directed runs for the
+three mutant survivors (`revision/1.3/itria_tb_survivors.sv`). What
+changed for the chip team is in `doc/integration.rst`, section 13.
+
+<img src="doc/units_1_3.png" alt="Routed layout of release 1.3 with every standard cell coloured by its unit" width="300">
+
+The routed layout of 1.3, coloured as below (`make units-picture-1.3`).
+The output stage reaches the east edge, where the estimate port registers
+now sit at their pins.
 
 <img src="doc/units_1_2.png" alt="Routed layout of release 1.2 with every standard cell coloured by its unit" width="300">
 
@@ -113,38 +141,51 @@ before. Every own check passed except the two listed misses of 1.2
 (`runs/r24_release_1_2.rst`). The later commits add the records of r24,
 the gate path report and the rebuild check.
 
+**Release 1.3 is commit 5a82dcb.** Its release run (r28, `make signoff
+THREADS=12 SIGNOFF_FLAGS_1_3=--release` from a fresh clone) built the four
+releases side by side, rebuilt 1.0, 1.1 and 1.2 byte for byte, built 1.3
+byte for byte as in its recorded sign-off r27, and ran the four
+configurations and every own check. On 1.3 the sign-off command ended
+SIGNOFF PASS with 31 checks passed, the power goal and the record of r27
+among them; on 1.2 it ended SIGNOFF PASS, and on 1.0 and 1.1 SIGNOFF OPEN
+on the mutant draw, as before. Every own check passed except the two
+listed misses of 1.2 (`runs/r28_release_1_3.rst`). The later commits add
+the records of r28 and the documents of 1.3.
+
 Figures through the memories rest on the typical-only SRAM models and are
 estimates. The figures of 1.0 come from run r17 on commit cefb744, the
 same layout as the release run r18, those of 1.1 from run r19, and those
 of 1.2 from its recorded sign-off r23 on commit 1a30896 and the own checks
-run on that build.
+run on that build. Those of 1.3 come from its recorded sign-off r27 on
+commit 6a061c8 (layout e) and, where marked r28, from the own checks of
+its release run on the same layout.
 
-| Target | Limit | 1.0 (r17) | 1.1 (r19) | 1.2 (r23) |
+| Target | Limit | 1.0 (r17) | 1.1 (r19) | 1.2 (r23) | 1.3 (r27) |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps | +23.6 ps | +23.6 ps | +22.2 ps |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.7 ps | +2.6 ps |
-| New logic of 1.1, setup at SS and hold at FF | slack >= 0 | | +195.8 ps, +16.3 ps | as in the whole block |
-| Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps, +8.7 ps | +195.8 ps (flag D), +8.7 ps | +306.1 ps, +2.6 ps |
-| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | 239 ps (own check), 223 ps mean (sign-off) | 259 ps (own check, r24), 243 ps mean (sign-off) |
-| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | 30 ps (own check) | 31 ps (own check, r24), 25 ps (sign-off) |
-| Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | 17,206 cycles | 17,206 cycles |
-| SLVT share | <= 32% of cells | 8.7% | 8.7% | 7.6% (r24) |
-| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS | 0.88% VDD, 0.87% VSS | 0.71% at worst |
-| Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um) | 21,940 um2, the same outline | 21,940 um2, the same outline |
-| Cells added, removed, moved, resized against 1.0 | 0 each | | 0, 0, 0, 0 (30 cells rewired, 65 nets rerouted) | not a target (new layout) |
-| Router and deck DRC, LVS | 0 | 0, pass | 0, pass | 0, pass |
-| LLR pins abut, south matches north | every pin | 265 of 265 | 265 of 265 | 265 of 265 (r24) |
-| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst | 3.3 ps worst (scan_in[3], hold at SS) | 5.8 ps worst (scan_in[6], hold at SS, r24) |
-| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | 99.8%, 99.0% | 99.8%, 98.7% |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | **25 of 30** (open), 20 of 20 | 26 of 30, 20 of 20 |
-| Spare cells | about 1% of placed cells | 456 in 38 clusters | 429 free, 27 used in clusters 00 to 05 | 456 in 38 clusters, as 1.0 |
-| Cells | planned 48,000 placed | 41,477 synthesised, 49,734 final | 41,212 synthesised (reference only), 49,734 final | 40,955 synthesised, 49,246 final |
-| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | 72.1 mW as reported (estimate) | **52.70 mW** as reported, 29.70 mW with the memories counted once (goal 53.0 mW, estimate) |
-| Clock arrival at each interface's port registers against 1.1, SS and FF | within 10 ps | | | **+22.1 ps** at SS, +12.3 ps at FF (open) |
-| Boundary arcs of the Liberty views against 1.1 | within 10 ps | | | **4,828 of 7,536** over at SS (open) |
-| LEF pins, layers and outline against 1.1 | equal | | | equal |
-| Ports of every run against 1.1, every cycle | equal | | | 18 runs equal |
-| Registers and ports against 1.1, gates as load enables | proved equal | | | equivalent |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps, 1.3 at 739.8 ps | +23.6 ps | +23.6 ps | +22.2 ps | +26.1 ps at 739.8 ps |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.7 ps | +2.6 ps | +8.0 ps (1.3 target >= +6 ps) |
+| New logic of 1.1, setup at SS and hold at FF | slack >= 0 | | +195.8 ps, +16.3 ps | as in the whole block | as in the whole block |
+| Shift mode at 100 MHz, setup and hold | slack >= 0 | +272.3 ps, +8.7 ps | +195.8 ps (flag D), +8.7 ps | +306.1 ps, +2.6 ps | +158.3 ps, +8.0 ps |
+| Clock insertion at SS | <= 350 ps (target 300) | 239 ps (own check), 223 ps mean (sign-off) | 239 ps (own check), 223 ps mean (sign-off) | 259 ps (own check, r24), 243 ps mean (sign-off) | 255 ps (own check, r28), 236 ps mean at the port registers (sign-off) |
+| Clock skew at SS | <= 80 ps (target 50) | 30 ps (own check), 19 ps (sign-off) | 30 ps (own check) | 31 ps (own check, r24), 25 ps (sign-off) | 36 ps (own check, r28) |
+| Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | 17,206 cycles | 17,206 cycles | 17,206 cycles (12.7 us) |
+| SLVT share | <= 32% of cells | 8.7% | 8.7% | 7.6% (r24) | 12.3% (r28) |
+| Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS | 0.88% VDD, 0.87% VSS | 0.71% at worst | 0.76% VDD, 0.70% VSS |
+| Die area | goal <= 21,940 um2 | 21,940 um2 (123.12 x 178.2 um) | 21,940 um2, the same outline | 21,940 um2, the same outline | 21,940 um2, the outline of 1.2 |
+| Cells added, removed, moved, resized against 1.0 | 0 each | | 0, 0, 0, 0 (30 cells rewired, 65 nets rerouted) | not a target (new layout) | not a target (new layout) |
+| Router and deck DRC, LVS | 0 | 0, pass | 0, pass | 0, pass | 0, pass |
+| LLR pins abut, south matches north | every pin | 265 of 265 | 265 of 265 | 265 of 265 (r24) | 265 of 265 (r28) |
+| Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst | 3.3 ps worst (scan_in[3], hold at SS) | 5.8 ps worst (scan_in[6], hold at SS, r24) | 7.7 ps worst (scan_in[9], hold at SS, r28) |
+| Coverage, lines and branches | >= 90% | 99.8%, 99.0% | 99.8%, 99.0% | 99.8%, 98.7% | 99.8%, 98.8% |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | **25 of 30** (open), 20 of 20 | 26 of 30, 20 of 20 | 27 of 30, 20 of 20; the three survivors caught by directed runs of the 1.3 bench |
+| Spare cells | about 1% of placed cells | 456 in 38 clusters | 429 free, 27 used in clusters 00 to 05 | 456 in 38 clusters, as 1.0 | 456 in 38 clusters, as 1.0 |
+| Cells | planned 48,000 placed | 41,477 synthesised, 49,734 final | 41,212 synthesised (reference only), 49,734 final | 40,955 synthesised, 49,246 final | 43,224 synthesised, 51,696 final |
+| Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | 72.1 mW as reported (estimate) | **52.70 mW** as reported, 29.70 mW with the memories counted once (goal 53.0 mW, estimate) | **57.66 mW** as reported, 32.36 mW with the memories counted once (goal 60.0 mW, estimate) |
+| Clock arrival at each interface's port registers against 1.1, SS and FF | within 10 ps | | | **+22.1 ps** at SS, +12.3 ps at FF (open) | not a target; within 14 ps of 1.2 (`make arrival-1.3`) |
+| Boundary arcs of the Liberty views against 1.1 | within 10 ps | | | **4,828 of 7,536** over at SS (open) | not a target |
+| LEF pins, layers and outline against 1.1 | equal | | | equal | equal to 1.2's |
+| Ports of every run against 1.1, every cycle | equal | | | 18 runs equal | against 1.2: 16 runs equal transfer by transfer, the LLR bus in every cycle, the last estimate 0 cycles later |
+| Registers and ports against 1.1, gates as load enables | proved equal | | | equivalent | |
 
 Open:
 
@@ -198,8 +239,25 @@ Open:
   fails) rather than with a counterexample; the proof takes each memory
   gate out and compares its enable with the 1.1 macro's chip enable, which
   rests on the memory model's holding its output on an edge with ce low.
-  The floorplan repair of 1.2 left 7,245 xp cells, which the platform bars
-  for the later repairs, in the layout.
+  An earlier note said that the floorplan repair of 1.2 left 7,245 xp
+  cells in its layout. The released 1.2 layout has none from that repair,
+  which found no setup failure at 813.8 ps; its 1,319 xp cells are the HB
+  hold cells that its tree step frees (r26).
+- Release 1.3, hold buffers (r26): 3,290 in the final netlist (1.2:
+  2,653), 45% of them on the input port paths of the LLR bus, the pilots
+  and APB. Their cause is the port budgets, which count from the mean clock
+  arrival with a minimum delay of 0, and the 5% derate on both clock paths
+  below the root. Clocking the input port registers one tree level earlier
+  moved 412 of them onto the register copies behind those ports and added
+  117 in all, so it was taken back.
+- Release 1.3, limits of its own checks: survivors 12 and 14 of its mutant
+  draw are caught by checkers on the internal signals that they change,
+  not at the ports, and survivor 19 only on a solver driven alone in an
+  order that the block never produces (the bound that keeps it from the
+  ports is argued and measured, not proved); the transfer trace check
+  measures a last estimate's lateness in absolute clock edges, so a
+  design change that shifts the locked testbench's timing fails it even
+  where the plan allows it.
 - The sign-off equivalence and rtl checks compare functional mode only
   (scan held off). The scan chains of 1.1, the flag included, are checked
   by the own shift check on the final netlist.
@@ -212,11 +270,11 @@ ASAP7 platform, Verilator and OpenSTA.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbenches of 1.0 and 1.1 alone; on 1.2 the testbench with coverage and mutants, pilot buffer port check, port traces against 1.1, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
+| `make ci` | the test command: testbenches of 1.0, 1.1 and 1.2 alone; on 1.3 the testbench at 739.8 ps with coverage and mutants, pilot buffer port check, transfer traces against 1.2, survivor runs, flow to placement, equivalence, early sign-off, floorplan, scan and reset checks |
 | `make place`, `make finish` | the flow to placement, or on through routing, extraction and the ECO stage to GDS, netlist and SPEF in `build/itria_ce/final` |
 | `make eco` | the ECO stage alone: repairs what fails at the sign-off parasitics and applies the edits in `eco/edits.txt` |
 | `make views`, `make handoff-views` | LEF abstract and Liberty views at SS, TT and FF in `build/itria_ce/views`, and copied into `views/` |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command on the three releases and every own check; `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off command, and `SIGNOFF_FLAGS_1_1` and `SIGNOFF_FLAGS_1_2` to its runs on 1.1 and 1.2 |
+| `make signoff` | everything from a clean checkout to GDS, the four releases built side by side (`RELEASE_THREADS` each), the sign-off command on each and every own check; `SIGNOFF_FLAGS=--record` or `--release` go to the sign-off command, and `SIGNOFF_FLAGS_1_1` to `SIGNOFF_FLAGS_1_3` to its runs on 1.1 to 1.3 |
 | `make units-picture` | the unit picture above, from the routed DEF |
 | `make finish-1.1`, `make handoff-views-1.1` | release 1.1: the patched copies, the reference synthesis, the ECO on the final database of 1.0, and its GDS, netlist, SPEF, chain list and views |
 | `make check-function-1.1` | the testbench of 1.1, with coverage and mutants (`MUTANTS=1`), on the patched copies |
@@ -225,6 +283,9 @@ ASAP7 platform, Verilator and OpenSTA.
 | `make check-function-1.2`, `make check-trace-1.2`, `make check-proof-1.2` | the 1.1 testbench on the 1.2 RTL with coverage and mutants, the port traces of the 1.1 and 1.2 RTL, and the proof of 1.2 against 1.1; the `-fault` targets show the last two failing on bad gates |
 | `make check-arrival-1.2`, `make compare-views-1.2`, `make compare-lef-1.2` | clock arrival at the port registers, the Liberty arcs and the LEF, each against 1.1 |
 | `make power-table-1.2`, `make power-idle-1.2` | the power by unit and class from the sign-off power check, and the power of the configuration window alone |
+| `make finish-1.3`, `make handoff-views-1.3` | release 1.3: the patched copies and the whole flow at 739.8 ps in `build/itria_ce_1_3`, with its views |
+| `make check-function-1.3`, `make check-trace-1.3`, `make check-survivors-1.3` | the testbench at 739.8 ps with coverage and mutants, the transfer traces of the 1.2 and 1.3 RTL (with `-fault`), and the runs of the mutant survivors |
+| `make path-classes-1.2`, `make path-classes-1.3`, `make hold-classes-1.3`, `make compare-lef-1.3`, `make power-table-1.3`, `make arrival-1.3` | the 1.2 block at 739.8 ps and the 1.3 block by path class, hold buffers by class, the LEF against 1.2, the power table and the port register clocks |
 
 `.ci/run` installs what a fresh machine lacks and runs `make ci`.
 
@@ -234,10 +295,10 @@ ASAP7 platform, Verilator and OpenSTA.
 |---|---|
 | `doc/` | specification, interface, floorplan and clocking, design review, integration notes |
 | `rtl/`, `model/`, `tb/` | RTL, reference model and memory models, testbench |
-| `constraints/`, `flow/`, `tools/` | constraints by mode, layout scripts, tool command lines |
+| `constraints/`, `flow/`, `tools/` | constraints by release and mode, layout scripts, tool command lines |
 | `eco/` | netlist edits on the spare cells for the ECO stage, and the RTL and testbench patches and edits of release 1.1 in `eco/1.1/` |
-| `revision/1.2/` | the RTL patch of release 1.2, its testbench of directed runs and its design description |
-| `views/` | LEF abstract and Liberty views at SS, TT and FF, as handed off, and those of 1.1 and 1.2 in `views/1.1/` and `views/1.2/` |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2 and of the idle power window, locked limits |
-| `tests/` | own checks: floorplan and spares, scan shift, reset, pilot buffer port, clock tree, abutment, pair timing, and the faults that each must catch |
+| `revision/1.2/`, `revision/1.3/` | the RTL patches of releases 1.2 and 1.3, their testbenches of directed runs and their design descriptions |
+| `views/` | LEF abstract and Liberty views at SS, TT and FF, as handed off, and those of 1.1, 1.2 and 1.3 in `views/1.1/`, `views/1.2/` and `views/1.3/` |
+| `signoff/` | sign-off configurations of 1.0 to 1.3 and of the idle power window, locked limits |
+| `tests/` | own checks: floorplan and spares, scan shift, reset, pilot buffer port, clock tree, abutment, pair timing, port and transfer traces, proof of 1.2, mutant survivors of 1.3, and the faults that each must catch |
 | `runs/` | run table and records |
