@@ -38,6 +38,7 @@ r24   1ec718f     1.2 release   +22.2   0        +2.6    ..        0      8,046 
 r25   1ec718f     1.2 at 739.8  -51.8   -10,079  ..      ..        ..     8,046     r25_release_1_2_at_739.rst
 r26   1ad592c     1.3 layouts   +19.8   0        +8.0    ..        0      8,371     r26_layouts_1_3.rst
 r27   6a061c8     1.3 sign-off  +26.1   0        +8.0    ..        0      8,371     r27_signoff_1_3.rst
+r28   5a82dcb     1.3 release   +26.1   0        +8.0    ..        0      8,371     r28_release_1_3.rst
 ====  ==========  ============  ======  =======  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
