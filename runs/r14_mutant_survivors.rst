@@ -41,7 +41,7 @@ change was tried in workload, reset_core, reset_apb and busy_writes.
 =========================================  =========================================  ==========================
 Check                                      Change in the copy                         Runs that failed
 =========================================  =========================================  ==========================
-stream outputs held while not valid        reader output register always clocked     workload, reset_core,
+stream outputs held while not valid        reader output register always clocked      workload, reset_core,
                                                                                       busy_writes
 apb_pslverr only with apb_pready           pslverr not cleared after a transfer       reset_core, busy_writes
 apb_pready only at the end of a transfer   pready held one cycle longer               all four

@@ -41,7 +41,7 @@ so it is not signed off at every target (Open, below). Release 1.3, the
 (r28), and every own check of 1.3 passed.
 
 | Release | Commit | Run | Verdict | What changed |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | 8211be1 | r18 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | first release |
 | 1.1 | 38b08da | r20 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
 | 1.2 | 1ec718f | r24 | SIGNOFF PASS under the release bars; two own checks against 1.1 missed (clock arrival, Liberty arcs) | power recovery: clock gates at the nine memories and 13 at register banks, HB cells for hold, a new layout; 52.70 mW as reported on the workload against 72.15 mW (estimate); clock arrival at the port registers and the Liberty arcs miss their 10 ps limits against 1.1 |
@@ -161,7 +161,7 @@ commit 6a061c8 (layout e) and, where marked r28, from the own checks of
 its release run on the same layout.
 
 | Target | Limit | 1.0 (r17) | 1.1 (r19) | 1.2 (r23) | 1.3 (r27) |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 813.8 ps, 1.3 at 739.8 ps | +23.6 ps | +23.6 ps | +22.2 ps | +26.1 ps at 739.8 ps |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +8.7 ps | +8.7 ps | +2.6 ps | +8.0 ps (1.3 target >= +6 ps) |
 | New logic of 1.1, setup at SS and hold at FF | slack >= 0 | | +195.8 ps, +16.3 ps | as in the whole block | as in the whole block |
