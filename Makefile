@@ -131,6 +131,30 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 $(BUILD)/route_timing.rpt: $(RESULTS)/5_route.odb
 	cp $(REPORTS)/5_grt_timing.rpt $@
 
+# Global routing alone, to judge a layout before detailed routing
+.PHONY: grt
+grt: $(BUILD)/grt_timing.rpt
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(call run_layout,do-grt)
+
+$(BUILD)/grt_timing.rpt: $(RESULTS)/5_1_grt.odb
+	cp $(REPORTS)/5_grt_timing.rpt $@
+
+# Cells and the congestion map at global routing
+.PHONY: grt-pictures
+grt-pictures: $(BUILD)/grt.png $(BUILD)/grt_congestion.png
+
+$(BUILD)/grt.def: $(RESULTS)/5_1_grt.odb
+	$(call write_def,$<,$@)
+
+$(BUILD)/grt.png: $(BUILD)/grt.def flow/picture.tcl
+	LAYOUT_CELLS_ONLY=1 LAYOUT_WIDTH=700 $(call draw_layout,flow/picture.tcl,$<,$@)
+
+$(BUILD)/grt_congestion.png: $(BUILD)/grt.def flow/congestion_picture.tcl
+	$(call draw_layout,flow/congestion_picture.tcl,$<,$@)
+
 # ============================================================================
 # Final report, GDS, netlist and picture
 # ============================================================================
@@ -573,6 +597,41 @@ units-picture-1.3:
 # Each stage of 1.3 is the stage of 1.0 on the 1.3 build
 $(addsuffix -1.3,$(R13_TARGETS)): $(R13_SOURCE)/patched
 	+$(R13_MAKE) $(@:-1.3=)
+
+# ============================================================================
+# Release 1.4: area recovery, the 1.2 block in a 162.0 um high outline
+# ============================================================================
+
+# The RTL of 1.4 is the patched copy of 1.2, byte for byte, with no patch of
+# its own, under the constraint files of 1.0. Its layout runs the whole flow
+# of 1.0 in a build folder and flow variant of its own, with its own outline,
+# floorplan, pins, grid, feed points and placement settings.
+R14          := $(CURDIR)/build/$(DESIGN)_1_4
+R14_VARIANT  := rev_1_4
+R14_LAYOUT   := flow/config_1_4.mk
+R14_FINAL    := $(R14)/final
+R14_HANDOFF  := views/1.4
+R14_CONFIG   := signoff/$(DESIGN)_1_4.toml
+R14_FLOOR    := flow/dont_use.tcl
+R14_PLACE    := flow/memory_gates.tcl
+R14_CTS      := flow/cts_1_2.tcl flow/cts_1_4.tcl
+R14_TARGETS  := synth floorplan place cts grt grt-pictures route eco finish views handoff-views
+
+R14_MAKE = $(MAKE) --no-print-directory BUILD=$(R14) RTL_FILES="$(R12_RTL)" \
+           LAYOUT_VARIANT=$(R14_VARIANT) LAYOUT_CONFIG=$(R14_LAYOUT) FLOORPLAN_HOOKS="$(R14_FLOOR)" \
+           PLACE_HOOKS="$(R14_PLACE)" CTS_HOOKS="$(R14_CTS)" \
+           HANDOFF=$(R14_HANDOFF) SIGNOFF_CONFIG=$(R14_CONFIG) VIEW_TARGET=handoff-views-1.4 \
+           FEEDS=signoff/$(DESIGN)_1_4.feeds.toml ECO_REPAIR_SLEW=1 \
+           PILOT_DESIGN=revision/1.2/design.json PILOT_TB=$(R12_SOURCE)/tb
+
+.PHONY: units-picture-1.4 $(addsuffix -1.4,$(R14_TARGETS))
+
+units-picture-1.4:
+	+$(R14_MAKE) units-picture UNITS_PICTURE=doc/units_1_4.png
+
+# Each stage of 1.4 is the stage of 1.0 on the 1.4 build
+$(addsuffix -1.4,$(R14_TARGETS)): $(R12_SOURCE)/patched
+	+$(R14_MAKE) $(@:-1.4=)
 
 # ============================================================================
 # Checks and continuous integration

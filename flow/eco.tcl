@@ -129,12 +129,17 @@ eco_note "edits: $edits from [file tail $edit_file]"
 # ============================================================================
 
 # The stage repairs only what fails at the sign-off parasitics. Hold is
-# repaired to the flow's margin once it fails. With nothing failing and no
-# edit, the routed database goes on unchanged.
+# repaired to the flow's margin once it falls below the release's floor (0
+# unless ECO_HOLD_FLOOR gives one). With nothing failing and no edit, the
+# routed database goes on unchanged.
 set_dont_use $::env(DONT_USE_CELLS)
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set hold_floor   0.0
+if {[info exists ::env(ECO_HOLD_FLOOR)] && $::env(ECO_HOLD_FLOOR) ne ""} {
+  set hold_floor $::env(ECO_HOLD_FLOOR)
+}
 set repair_setup [expr {$setup_before < 0}]
-set repair_hold  [expr {$hold_before < 0}]
+set repair_hold  [expr {$hold_before < $hold_floor}]
 
 # A release may list the drivers of nets whose slew at SS breaks the limit
 # by the sign-off timer, which this timer reads lower on long wires. Each is
