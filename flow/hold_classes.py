@@ -15,6 +15,8 @@ import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]\.]*)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+BUS_PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*\{([^}]*)\}\s*\)")
+MACRO_OUTPUT_PINS = {"rd_out"}
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 MACROS = ("fakeram",)
 
@@ -41,6 +43,15 @@ def read_netlist(path):
                 drivers[net] = (name, pin)
             else:
                 loads.setdefault(net, []).append((name, pin))
+        # Macro buses are written as concatenations, one net a bit
+        for pin, nets in BUS_PIN.findall(pins):
+            for net in (part.strip() for part in nets.split(",")):
+                if not net or net.startswith(("1'b", "0'b")):
+                    continue
+                if pin in MACRO_OUTPUT_PINS:
+                    drivers[net] = (name, pin)
+                else:
+                    loads.setdefault(net, []).append((name, pin))
     return inputs, outputs, drivers, loads, cells
 
 

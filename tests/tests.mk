@@ -16,9 +16,9 @@ PLACED_NETLIST := $(BUILD)/place.v
 
 # Every step runs, even after a failure, and the table at the end gives each
 # result and time.
-CI_STEPS := check-bench check-bench-1.1 check-bench-1.2 check-function-1.3 check-pilot-port-1.3 \
-            check-trace-1.3 check-survivors-1.3 check-place-1.3 check-equivalence-1.3 check-early-1.3 \
-            check-floorplan-1.3 check-scan-1.3 check-reset-1.3
+CI_STEPS := check-tables check-bench check-bench-1.1 check-bench-1.2 check-bench-1.3 \
+            check-function-1.4 check-pilot-port-1.4 check-place-1.4 check-equivalence-1.4 check-early-1.4 \
+            check-floorplan-1.4 check-scan-1.4 check-reset-1.4
 
 ci:
 	@mkdir -p $(CHECKS)
@@ -34,6 +34,14 @@ ci:
 	cat $(CHECKS)/ci.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	exit $$status
+
+# ============================================================================
+# Tables of the README and documents
+# ============================================================================
+
+.PHONY: check-tables
+check-tables: tests/docs/check_tables.py
+	python3 tests/docs/check_tables.py README.md $(wildcard doc/*.rst runs/*.rst)
 
 # ============================================================================
 # Testbench on the RTL
@@ -80,8 +88,11 @@ check-early: $(BUILD)/place.def
 # Floorplan, scan chains and scan shift
 # ============================================================================
 
+# A release with an outline of its own names its targets in FLOORPLAN_TARGETS.
+FLOORPLAN_TARGETS ?=
+
 check-floorplan: $(BUILD)/place.def
-	tests/floorplan/run_check.sh $(BUILD)/place.def
+	CHECK_TARGETS=$(FLOORPLAN_TARGETS) tests/floorplan/run_check.sh $(BUILD)/place.def $(LAYOUT_CONFIG)
 
 check-scan: $(PLACED_NETLIST)
 	SCAN_SIM_COMMAND='$(SCAN_SIM_COMMAND)' \
@@ -127,7 +138,10 @@ SIGNOFF_STEPS := check-feeds signoff-run check-clock check-scan-final check-floo
                  check-feeds-1.3 signoff-run-1.3 check-clock-1.3 check-scan-final-1.3 check-floorplan-1.3 \
                  check-reset-1.3 check-abutment-1.3 check-pair-1.3 check-equivalence-1.3 \
                  check-trace-1.3 check-trace-1.3-fault check-survivors-1.3 compare-lef-1.3 \
-                 path-classes-1.2 path-classes-1.3 hold-classes-1.3 power-table-1.3
+                 path-classes-1.2 path-classes-1.3 hold-classes-1.3 power-table-1.3 \
+                 check-feeds-1.4 signoff-run-1.4 check-clock-1.4 check-scan-final-1.4 check-floorplan-1.4 \
+                 check-reset-1.4 check-abutment-1.4 check-pair-1.4 check-equivalence-1.4 \
+                 path-classes-1.4 hold-classes-1.4 power-table-1.4 area-origin-1.4 check-tables
 
 # The faults of the own checks damage the placed DEF and netlist and the
 # views, so those are built before the run. SIGNOFF_FLAGS takes --record
@@ -144,9 +158,9 @@ signoff-run: finish views $(BUILD)/place.def $(PLACED_NETLIST)
 # its own build folder.
 RELEASE_THREADS ?= 5
 
-.PHONY: releases release-1.0 release-1.2 release-1.3
+.PHONY: releases release-1.0 release-1.2 release-1.3 release-1.4
 
-releases: release-1.0 release-1.2 release-1.3
+releases: release-1.0 release-1.2 release-1.3 release-1.4
 
 release-1.0:
 	$(MAKE) --no-print-directory -j1 THREADS=$(RELEASE_THREADS) finish views finish-1.1 views-1.1 \
@@ -158,8 +172,11 @@ release-1.2: $(R12_SOURCE)/patched
 release-1.3: $(R13_SOURCE)/patched
 	+$(R13_MAKE) -j1 THREADS=$(RELEASE_THREADS) finish views place $(R13)/place.v
 
+release-1.4: $(R12_SOURCE)/patched
+	+$(R14_MAKE) -j1 THREADS=$(RELEASE_THREADS) finish views place $(R14)/place.v
+
 signoff:
-	$(MAKE) --no-print-directory -j3 releases
+	$(MAKE) --no-print-directory -j4 releases
 	@mkdir -p $(CHECKS)
 	@: > $(CHECKS)/signoff.txt
 	@status=0; passed=0; failed=0; \
@@ -174,7 +191,29 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	exit $$status
 
-.PHONY: check-clock check-scan-final signoff-run signoff
+# The release of 1.4 alone: the five layouts side by side, 1.0 to 1.3
+# rebuilt byte for byte, the sign-off command on 1.4 and its own checks.
+SIGNOFF_STEPS_1_4 := check-rebuilt check-feeds-1.4 signoff-run-1.4 check-clock-1.4 check-scan-final-1.4 \
+                     check-floorplan-1.4 check-reset-1.4 check-abutment-1.4 check-pair-1.4 check-equivalence-1.4 \
+                     path-classes-1.4 hold-classes-1.4 power-table-1.4 area-origin-1.4 check-tables
+
+signoff-1.4:
+	$(MAKE) --no-print-directory -j4 releases
+	@mkdir -p $(CHECKS)
+	@: > $(CHECKS)/signoff_1_4.txt
+	@status=0; passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS_1_4); do \
+	    echo "==== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); status=1; fi; \
+	    printf '%-20s %-4s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/signoff_1_4.txt; \
+	done; \
+	echo "==== summary"; \
+	cat $(CHECKS)/signoff_1_4.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$status
+
+.PHONY: check-clock check-scan-final signoff-run signoff signoff-1.4
 
 # ============================================================================
 # Release 1.1: its testbench, sign-off and own checks
@@ -382,7 +421,7 @@ define path_classes
 	test -s $(2)/parasitics/$(call upper,$(4)).spef \
 	    || { echo "path classes: $(2)/parasitics/$(call upper,$(4)).spef is missing; run the sign-off first"; exit 1; }
 	CLASS_LIB_FILES="$(call corner_lib_files,$(4))" CLASS_NETLIST=$(1)/$(DESIGN).v \
-	CLASS_SPEF=$(2)/parasitics/$(call upper,$(4)).spef CLASS_SDC=constraints/$(DESIGN)_1_3_$(3).sdc \
+	CLASS_SPEF=$(2)/parasitics/$(call upper,$(4)).spef CLASS_SDC=$(or $(7),constraints/$(DESIGN)_1_3_$(3).sdc) \
 	CLASS_CHECK=$(5) CLASS_SLACK_PS=$(CLASS_SLACK) CLASS_REPORT=$(6) \
 	    $(TIMING_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/report_classes.tcl \
 	    > $(6:.tsv=.log) 2>&1 || { tail -20 $(6:.tsv=.log); exit 1; }
@@ -422,7 +461,8 @@ REBUILT_LIST  := tests/rebuilt/releases.sha256
 REBUILT_FILES := $(patsubst $(CURDIR)/%,%,$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef \
                  $(R11_FINAL)/$(DESIGN).def $(R11_FINAL)/$(DESIGN).v $(R11_FINAL)/$(DESIGN).spef \
                  $(R11_FINAL)/scan_chains.txt \
-                 $(R12_FINAL)/$(DESIGN).def $(R12_FINAL)/$(DESIGN).v $(R12_FINAL)/$(DESIGN).spef)
+                 $(R12_FINAL)/$(DESIGN).def $(R12_FINAL)/$(DESIGN).v $(R12_FINAL)/$(DESIGN).spef \
+                 $(R13_FINAL)/$(DESIGN).def $(R13_FINAL)/$(DESIGN).v $(R13_FINAL)/$(DESIGN).spef)
 
 .PHONY: check-rebuilt rebuilt-hashes
 
@@ -430,10 +470,61 @@ rebuilt-hashes:
 	echo "# written by make rebuilt-hashes from the build of a release run" > $(REBUILT_LIST)
 	sha256sum $(REBUILT_FILES) >> $(REBUILT_LIST)
 
-check-rebuilt: finish views finish-1.1 views-1.1 finish-1.2 views-1.2
+check-rebuilt: finish views finish-1.1 views-1.1 finish-1.2 views-1.2 finish-1.3 views-1.3
 	sha256sum -c --strict $(REBUILT_LIST)
 	for file in $(VIEW_FILES); do \
 	    cmp $(VIEWS)/$$file $(HANDOFF)/$$file && cmp $(R11_VIEWS)/$$file $(R11_HANDOFF)/$$file \
-	        && cmp $(R12)/views/$$file $(R12_HANDOFF)/$$file || exit 1; \
+	        && cmp $(R12)/views/$$file $(R12_HANDOFF)/$$file && cmp $(R13)/views/$$file $(R13_HANDOFF)/$$file || exit 1; \
 	done
-	@echo "check-rebuilt: 1.0, 1.1 and 1.2 rebuilt byte for byte"
+	@echo "check-rebuilt: 1.0 to 1.3 rebuilt byte for byte"
+
+# ============================================================================
+# Release 1.4: the checks of 1.0 on the 1.4 build
+# ============================================================================
+
+R14_CHECKS        := $(R14)/checks
+R14_CHECK_TARGETS := $(R12_CHECK_TARGETS)
+SIGNOFF_FLAGS_1_4 ?= $(SIGNOFF_FLAGS)
+
+.PHONY: $(addsuffix -1.4,$(R14_CHECK_TARGETS))
+
+$(addsuffix -1.4,$(R14_CHECK_TARGETS)): $(R12_SOURCE)/patched
+	+$(R14_MAKE) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS_1_4) FLOORPLAN_TARGETS=tests/floorplan/targets_1_4.tcl $(@:-1.4=)
+
+# ============================================================================
+# Release 1.4: paths, hold cells, power and area by class
+# ============================================================================
+
+R14_CLASSES := $(R14_CHECKS)/classes
+
+.PHONY: path-classes-1.4 hold-classes-1.4 power-table-1.4
+
+# The routed 1.4 block, setup at SS and hold at FF in both modes
+path-classes-1.4: $(CLASS_INPUTS)
+	$(foreach mode,func shift,$(call path_classes,$(R14_FINAL),$(R14_CHECKS)/signoff,$(mode),ss,max,$(R14_CLASSES)/$(mode)_ss_max.tsv,constraints/$(DESIGN)_$(mode).sdc))
+	$(foreach mode,func shift,$(call path_classes,$(R14_FINAL),$(R14_CHECKS)/signoff,$(mode),ff,min,$(R14_CLASSES)/$(mode)_ff_min.tsv,constraints/$(DESIGN)_$(mode).sdc))
+
+# Hold buffers after the tree and in the final netlist
+hold-classes-1.4: flow/hold_classes.py
+	+$(R14_MAKE) $(R14_CLASSES)/cts.v R13_CLASSES=$(R14_CLASSES)
+	python3 flow/hold_classes.py $(R14_CLASSES)/cts.v $(R14_FINAL)/$(DESIGN).v
+
+power-table-1.4: flow/power_table.py
+	$(call power_table,$(R14_CHECKS)/signoff,$(R14_FINAL)/$(DESIGN).v,$(R14_CHECKS)/power_table.rst)
+
+# Cell area by origin, 1.4 against 1.2 and 1.2 against 1.3
+.PHONY: area-origin-1.4 area-origin-1.2-1.3
+
+area_origin_inputs = $(1)/final/$(DESIGN).v $(1)/final/$(DESIGN).def $(1)/synth/$(DESIGN).v
+
+area-origin-1.4: flow/area_origin.py flow/hold_classes.py
+	mkdir -p $(R14_CHECKS)
+	python3 flow/area_origin.py $(call area_origin_inputs,$(R14)) --label 1.4 \
+	    --against $(call area_origin_inputs,$(R12)) --against-label 1.2 \
+	    --lef $(UNITS_LEFS) --tsv $(R14_CHECKS)/area_origin.tsv
+
+area-origin-1.2-1.3: flow/area_origin.py flow/hold_classes.py
+	mkdir -p $(R12_CHECKS)
+	python3 flow/area_origin.py $(call area_origin_inputs,$(R12)) --label 1.2 \
+	    --against $(call area_origin_inputs,$(R13)) --against-label 1.3 \
+	    --lef $(UNITS_LEFS) --tsv $(R12_CHECKS)/area_origin_1_3.tsv

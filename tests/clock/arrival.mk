@@ -10,7 +10,7 @@ ARRIVAL           := $(CHECKS)/arrival
 R11_ARRIVAL       := $(R11)/checks/arrival
 R12_ARRIVAL       := $(R12)/checks/arrival
 
-.PHONY: arrival arrival-1.3 check-arrival-1.1 check-arrival-1.2 compare-views-1.2 compare-lef-1.2
+.PHONY: arrival arrival-1.3 arrival-1.4 check-arrival-1.1 check-arrival-1.2 compare-views-1.2 compare-lef-1.2
 
 # ============================================================================
 # Clock arrival at the port registers
@@ -66,6 +66,10 @@ check-arrival-1.2: $(foreach corner,$(ARRIVAL_CORNERS),$(R11_ARRIVAL)/arrival_$(
 # integration notes, from its own build.
 arrival-1.3:
 	+$(R13_MAKE) arrival
+
+# 1.4 has a footprint of its own; its arrivals are reported the same way.
+arrival-1.4:
+	+$(R14_MAKE) arrival
 
 # ============================================================================
 # Hand-off views of 1.2 against 1.1

@@ -13,6 +13,17 @@ set spare_clusters     38
 set spare_cluster_size 12
 set spare_share_low    0.008
 set spare_share_high   0.015
+set die_height         {}
+set die_width_max      {}
+
+# A release with an outline of its own sets its targets again in a file
+if {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne ""} {
+  if {![file isfile $::env(CHECK_TARGETS)]} {
+    puts "floorplan check: FAIL: missing targets $::env(CHECK_TARGETS)"
+    exit 1
+  }
+  source $::env(CHECK_TARGETS)
+}
 
 set failures 0
 
@@ -211,6 +222,14 @@ if {[dict get $settings DIE_AREA] ne ""} {
     fail "the DEF die [lmap value [box_of $die] {microns $value}] is not DIE_AREA [dict get $settings DIE_AREA]"
   }
 }
+if {$die_height ne "" && abs([microns [$die dy]] - $die_height) > 0.001} {
+  fail [format "die height %.3f um, expected %.3f" [microns [$die dy]] $die_height]
+}
+if {$die_width_max ne "" && [microns [$die dx]] > $die_width_max + 0.001} {
+  fail [format "die width %.3f um over %.3f" [microns [$die dx]] $die_width_max]
+}
+report [format "die %.3f x %.3f um, %.1f um2" [microns [$die dx]] [microns [$die dy]] \
+  [expr {[microns [$die dx]] * [microns [$die dy]]}]]
 if {[dict get $settings CORE_UTILIZATION] ne ""
     && abs([dict get $settings CORE_UTILIZATION] / 100.0 - $utilisation_target) > $utilisation_band} {
   fail "CORE_UTILIZATION [dict get $settings CORE_UTILIZATION] is outside the band"
