@@ -55,3 +55,17 @@ itria_ce-1.3,setup_slack_ns,0.026098
 itria_ce-1.3,synth_cells,43224
 itria_ce-1.3,timed_endpoints,46441
 itria_ce-1.3,wire_length_um,401524
+itria_ce-1.4,bench_symbol_cycles,17206
+itria_ce-1.4,cell_area_um2,8022.12
+itria_ce-1.4,core_area_um2,17488.3
+itria_ce-1.4,die_area_um2,18137.5
+itria_ce-1.4,excepted_endpoints,856
+itria_ce-1.4,exceptions,16
+itria_ce-1.4,hold_slack_ns,0.008096
+itria_ce-1.4,max_delays_ns,10.8138
+itria_ce-1.4,period_ns,0.8138
+itria_ce-1.4,power_mw,52.3273
+itria_ce-1.4,setup_slack_ns,0.017667
+itria_ce-1.4,synth_cells,40955
+itria_ce-1.4,timed_endpoints,45317
+itria_ce-1.4,wire_length_um,360808
