@@ -337,6 +337,42 @@ listed below. These rows S1 to S4 are those of release 1.3.
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 
 
+Release 1.4 is the 1.2 block in a 162.0 um high outline (specification,
+section 6.4). It was reviewed in the same way, and the findings are listed
+below. These rows A1 to A4 are those of release 1.4.
+
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| ID  | Failing case                         | Severity | Fix                                  | Covered by             |
++=====+======================================+==========+======================================+========================+
+| A1  | At 108.0 um wide the rows beside the | Serious  | The die keeps the aspect of 1.0, at  | trial run record r29   |
+|     | macros and halos hold 1.2's final    |          | most 112.0 um wide (18,150 um2, rows | with its congestion    |
+|     | cells at about 72%, and the scan-    |          | about 68% full). A trial of the 1.2  | map, route reports,    |
+|     | swapped netlist fills about 63% of   |          | netlist in the outline through       | sign-off DRC           |
+|     | the rows at global placement, above  |          | global route came first, with a      |                        |
+|     | the 0.62 density that the 1.2        |          | density derived from the row area.   |                        |
+|     | settings inherit, so placement       |          | No overflow at global route is the   |                        |
+|     | stops.                               |          | aim, and the route ends with no DRC. |                        |
+|     |                                      |          | Input port hold cells are not an     |                        |
+|     |                                      |          | area cause.                          |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| A2  | The floorplan check holds 52%        | Medium   | The 1.4 outline rule (ten M8 pitches | 1.4 floorplan check in |
+|     | starting utilisation within 3%, so   |          | high, the aspect of 1.0, 62.9% at    | CI, seen failing on    |
+|     | the 1.4 check fails at 63%, and made |          | the start) takes the place of 1.0's, | the outline of 1.2     |
+|     | only reported it would hold nothing. |          | and the 1.4 floorplan check holds    |                        |
+|     |                                      |          | the derived figure within 3%.        |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| A3  | No 1.4 miss could be listed against  | None     | The locked list allows any item,     | lock check             |
+|     | the project's list of misses.        |          | with its figure and cause, for a     |                        |
+|     |                                      |          | release after 1.1.                   |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+| A4  | Keeping the full CI set of 1.3 and   | Medium   | CI gives its full set to 1.4 and     | CI run time, release   |
+|     | adding the 1.4 synthesis, placement, |          | runs the 1.3 testbench at 739.8 ps   | run record             |
+|     | proof and early sign-off puts CI     |          | alone. make signoff is planned at    |                        |
+|     | well over its 20-minute aim, and a   |          | about four hours.                    |                        |
+|     | fifth release takes make signoff to  |          |                                      |                        |
+|     | about four hours.                    |          |                                      |                        |
++-----+--------------------------------------+----------+--------------------------------------+------------------------+
+
 2. Coverage
 ===========
 
@@ -354,5 +390,6 @@ against 1.1, the port traces of the two RTLs, the clock arrival check and
 the comparison of views are own scripts of release 1.2. The transfer
 traces of the 1.2 and 1.3 RTL, the feed check and the LEF comparison of
 1.3 are own scripts of release 1.3, and passes_back_to_back is a run of
-its directed testbench. A finding is closed when the runs that cover it
+its directed testbench. The floorplan check of 1.4 is the own floorplan
+check with the targets of the 1.4 outline. A finding is closed when the runs that cover it
 pass in a full sign-off build.

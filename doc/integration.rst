@@ -672,7 +672,7 @@ Static IR drop, VDD and VSS   0.71%       0.76%, 0.70%
 At the same activity, 1.2's instance power scales with the clock to
 32.67 mW. Release 1.3 draws 32.36 mW with 280 more registers (the skid
 registers) and 637 more hold buffers, which are plain buffers where 1.2
-used HB delay cells (``runs/r27_signoff_1_3.rst``). A column of four instances of 1.3 draws
+used HB delay cells (run record r27). A column of four instances of 1.3 draws
 129.4 mW with the memories counted once. The IR drop is that of the sign-off
 check fed at the modem's M8 crossings (section 2), on the grid of 1.2.
 

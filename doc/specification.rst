@@ -31,7 +31,11 @@ and its RTL change is kept as a patch on the frozen RTL (section 6.1).
 Release 1.2 lowers the power of 1.1 with clock gates and a new layout
 (sections 6.2 and 7). Release 1.3 is the same design as a faster grade,
 clocked at 1351.68 MHz (739.8 ps), for modems whose core clock runs at
-eleven times the 122.88 MHz sample rate (section 6.3).
+eleven times the 122.88 MHz sample rate (section 6.3). Its RTL patch is
+frozen at commit 1ad592c, and a later change to it needs a reason from a
+report, a review or a failing test. Release 1.4 is the 1.2 design, RTL
+unchanged, in an outline a sixth smaller for modems whose column of four
+instances must give up height (section 6.4).
 
 2. Processing
 =============
@@ -614,6 +618,77 @@ global placement, so that the 296 ps and 333 ps budgets cover the port
 wires only. Every memory and register bank gate of 1.2 stays. The dont-use
 list of the later steps also holds for the repair of the floorplan step,
 and the hold repair uses buffers, so the layout has no xp cell.
+
+6.4 Release 1.4
+---------------
+
+Release 1.4 is the 1228.8 MHz block of release 1.2 in a die 162.0 um high,
+ten of the modem's 16.2 um M8 pitches, so that the four instances of a
+column still meet the chip's straps at the same offsets. The column is
+648.0 um tall against 712.8 um. The RTL is the patched RTL of 1.2 byte for
+byte, with no patch of its own, and the constraint files are those of 1.0.
+Function, registers, streams, cycles, clocks, port budgets, latency and
+pin edges are those of 1.2. The footprint is new: outline, pin positions,
+grid, feed points and views are its own, and a 1.4 instance is never
+placed in a column with 1.2 instances.
+
+The outline is derived from the 1.2 synthesis, as the 1.0 outline was
+derived from its own in the floorplan and clocking description, section
+1.3. The die keeps the aspect of 1.0 (1.45), which at 162.0 um allows at
+most 112.0 um of width. The figures are listed below.
+
+==============================  ========================  ========================
+Figure                          Release 1.2               Release 1.4
+==============================  ========================  ========================
+Die                             123.12 x 178.2 um         111.96 x 162.0 um
+Die area                        21,940 um2                18,137.5 um2
+Core (insets 1.08 and 1.35 um)  120.96 x 175.5 um         109.8 x 159.3 um
+Rows, sites of 0.054 um         650 rows of 2,240 sites   590 rows of 2,033 sites
+Cells and macros, synthesis     11,006.7 um2              11,006.7 um2
+Starting utilisation            52%                       62.9%
+Rows beside macros and halos    15,730 um2                about 11,990 um2
+Placement density               0.62                      0.78
+Instance pitch in a column      178.2 um                  162.0 um
+==============================  ========================  ========================
+
+The starting utilisation is the synthesised cells and the macros over the
+core area, and the 1.4 floorplan check holds it to 62.9% within 3%. The
+scan-swapped netlist fills 62.7% of the 1.4 rows at global placement
+(49.9% in 1.2). The 1.2 placement density stood 12 points above that fill,
+and 1.4 keeps the same headroom, rounded up to 0.78 so that the timing
+driven passes can still spread the densest windows.
+
+The nine macros keep their masters, sizes and the west-to-east order of
+the data flow. The pilot buffers stand in one column 16.0 um inside the
+west edge, pins facing east, under the LLR band, whose 265 pins keep every
+third M5 track and match north to south. The coefficient table stands
+midway between the pilot column and the estimate buffers, level with the
+middle of the pilot column. The estimate buffers stand in two columns of
+two at the east edge, the eastern column flush with the core edge, pins
+facing a 13.0 um channel between them. The macro widths take 53% of the
+core width, against 48% in 1.2. The trial of run record r29 placed and
+globally routed the 1.2 netlist in this arrangement and found no overflow
+after the router's repair passes, with the tightest window at 106% of what
+detailed routing can fill. A 16.0 um channel between the estimate columns
+made the map worse (tightest window 110%, overflow of the first routes 21%
+higher), because it narrowed the logic between the coefficient table and
+the estimate buffers, which is where the output stage's readers sit. The
+channel therefore stays at 13.0 um.
+
+The M5 to M7 grid is drawn again for the new core with the pitches of 1.0
+(M5 2.7 um, M6 5.4 um, M7 10.8 um), which leaves ten M7 straps of each
+supply. The feed points where the modem's M8 straps cross them are
+generated from the routed DEF for the 162.0 um pitch (200 points). Every
+memory and register bank clock gate of 1.2 stays, the spare cells stay at
+about 1% of placed cells in 38 clusters, and the scan chains are ordered
+by clock leaf.
+
+The cell area is recovered at its causes. The hold repair after the tree
+may use all four HB delay cells (HB1 to HB4), so a long hold delay takes
+one cell where 1.2 strung two or three. Ports, budgets and the input port
+hold cells that they cause are those of 1.2. The ECO stage repairs hold
+on the sign-off parasitics wherever it reads less than 6 ps, the least
+hold slack that 1.4 must keep at FF in both modes.
 
 7. Power
 ========
