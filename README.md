@@ -262,6 +262,20 @@ Open:
   (scan held off). The scan chains of 1.1, the flag included, are checked
   by the own shift check on the final netlist.
 
+Release 1.4 (ITRIA-CE specification, section 6.4) is the 1.2 RTL in a
+111.96 x 162.0 um die (18,137.5 um2), built in `build/itria_ce_1_4`
+(`make finish-1.4`, `make handoff-views-1.4`). Its recorded sign-off on
+the layout of commit be4492e ended **SIGNOFF PASS** (30 checks): setup
++17.7 ps at SS, hold +8.1 ps at FF in both modes, 52.33 mW as reported
+(estimate), IR drop 0.70% VDD and 0.72% VSS, DRC 0; own checks on the same
+build: insertion 244.2 ps, skew 32.6 ps, SLVT 10.1%, abutment 265 of 265,
+pair timing within 6.8 ps, floorplan, scan, reset, feeds and equivalence
+passed. Open for 1.4: its release run (`make signoff-1.4
+SIGNOFF_FLAGS_1_4=--release` from a clean checkout) has not been run, nor
+a CI run of the new CI set; the run record of its layouts, area by origin
+and power by class, and the integration notes section on 1.4 are not yet
+written; the RTL of 1.3 is frozen at 1ad592c.
+
 ## Building
 
 The flow needs the installed tools listed in `tools/README.rst`, the
