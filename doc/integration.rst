@@ -685,3 +685,166 @@ and FF are in ``views/1.3/``, written one corner a session. A top that
 uses 1.3 must be timed with these views at 739.8 ps. The pair timing of
 two abutted instances with the views agrees with the flat timing of the
 routed netlists within 7.7 ps at every corner (``make check-pair-1.3``).
+
+14. Release 1.4
+===============
+
+Release 1.4 is the 1228.8 MHz block of release 1.2 in a die 162.0 um
+high, for modems whose column of four instances must give up height
+(ITRIA-CE specification, section 6.4). Its RTL is the patched RTL of 1.2
+byte for byte and its constraint files are those of 1.0, so its ports,
+registers, streams, port budgets (section 6), latency, clocks and
+``STATUS.PEAK`` are those of 1.2. Its footprint is new: the outline, pin
+positions, supply grid, feed points and views are its own, and a 1.4
+instance must not be placed in a column with instances of 1.0 to 1.3.
+Sections 3 to 8 hold for 1.4 except where this section says otherwise.
+The figures are those of the recorded sign-off of the layout built from
+commit be4492e (layout b of run record r30) and of the own checks run on
+that build, and figures resting on the typical-only memory models are
+estimates.
+
+14.1 Outline and pins
+---------------------
+
+==========================  ============================================  ==========================
+Item                        1.4                                           1.2
+==========================  ============================================  ==========================
+Die                         111.960 x 162.000 um, 18,137.5 um2            123.120 x 178.200 um
+Core                        (1.080, 1.350) to (110.880, 160.650) um       (1.080, 1.350) to
+                                                                          (122.040, 176.850) um
+Instance pitch in column    162.0 um, ten M8 pitches of 16.2 um           178.2 um, eleven pitches
+Column of four              111.96 x 648.0 um                             123.12 x 712.8 um
+Orientation                 R0 for every instance, never mirrored         the same
+Signal layers               M1 to M7, M8 and M9 left to the chip          the same
+Pins                        226 west, 282 east, 265 north, 265 south      the same counts
+Supply pins                 M7 straps, ten VDD and ten VSS                eleven VDD, twelve VSS
+==========================  ============================================  ==========================
+
+The edges and the order of the pins along each edge are those of 1.2; the
+positions are listed below, as the LEF abstract in ``views/1.4/`` gives
+them (pin centres, in um from the lower left corner of the die).
+
+==============  =====  =====================================  ==============================
+Edge, layer     Pins   Position                               1.2
+==============  =====  =====================================  ==============================
+North, M5       LLR    y = 161.958; llr_in_data[i] at         y = 178.158, the same x
+                in     x = 6.396 + 0.144 i, llr_in_tag[j] at
+                       43.260 + 0.144 j, llr_in_valid 44.412
+South, M5       LLR    y = 0.042; llr_out_* at the x of       y = 0.042, the same x
+                out    their north partners
+West, M4        scan   x = 0.042; scan_out 5.292 to 15.612,
+                       scan_in 16.524 to 26.844, scan_mode
+                       27.756, scan_en 28.716
+West, M4        pilot  pil_data 35.820 to 70.620, pil_noise
+                       70.956 to 76.476, pil_first 76.812,
+                       pil_ready 77.196, pil_valid 77.580
+West, M4        clock  rst_n 80.844, clk 81.132               clk at y = 89.244
+West, M4        APB    apb_pslverr 91.116, pready 91.932,
+                       prdata 92.700 to 117.516, pwdata
+                       118.332 to 143.148, pwrite 143.916,
+                       penable 144.732, psel 145.548, paddr
+                       146.316 to 155.148, presetn 155.916,
+                       pclk 156.732
+East, M4        est    x = 111.918; est_int_data 2.124 to     x = 123.078
+                int    32.604, group 32.844 to 34.284, port
+                       34.524 to 34.764, empty 35.004, last
+                       35.244, ready 35.484, valid 35.724
+East, M4        est    est_srv_data 126.300 to 156.780,
+                srv    group 157.020 to 158.460, port
+                       158.700 to 158.940, empty 159.180,
+                       last 159.420, ready 159.660, valid
+                       159.900
+==============  =====  =====================================  ==============================
+
+The LLR pins keep the x of 1.2, every third M5 track, so each south pin
+of an instance touches the north pin of the same bit in the instance
+below (``make check-abutment-1.4``: 265 of 265 in a pair of 111.96 x
+324.0 um). The supply pins are the M7 straps, 0.544 um wide, over the
+core height from y = 1.35 to 160.65 um, the VDD straps at x = 4.168 +
+10.8 n and the VSS straps at x = 3.080 + 10.8 n, n = 0 to 9.
+
+14.2 Feed points
+----------------
+
+The modem's M8 straps cross the block at 16.2 um for each net. With the
+lowest instance origin on the modem's M8 grid as in section 2, every
+crossing of two straps of the same net is a feed point.
+
+=====  ==========================  ============================  ===========
+Net    M7 strap centre x (um)      M8 strap centre y (um)        Feed points
+=====  ==========================  ============================  ===========
+VDD    4.168 + 10.8 n, n = 0..9    4.05 + 16.2 m, m = 0..9       100
+VSS    3.080 + 10.8 n, n = 0..9    12.15 + 16.2 m, m = 0..9      100
+=====  ==========================  ============================  ===========
+
+The points are written from the routed DEF into the sign-off
+configuration of 1.4 by the feed point generator of the flow (the 1.4
+file names it), and ``make check-feeds-1.4`` fails when they no longer
+match the routed grid.
+
+14.3 Clocks at the port registers
+---------------------------------
+
+The clocks, their periods and the port budgets are those of 1.2 at
+813.8 ps. The clock pins moved with the outline (clk at y = 81.132 um),
+and the tree is new. The clock arrival at the port registers of each
+interface, which the chip tree must balance as section 3 describes, is
+listed below for the routed block of 1.4 (``make arrival-1.4``, functional
+mode, sign-off parasitics).
+
+===========  ==========================  ==========================
+Interface    SS, ps (min, mean, max)     FF, ps (min, mean, max)
+===========  ==========================  ==========================
+llr_in       215.8, 220.6, 221.8         125.2, 129.3, 130.5
+llr_out      212.9, 224.9, 226.3         124.9, 131.4, 132.7
+pil          220.3, 224.0, 225.0         126.7, 128.4, 129.4
+est_srv      215.8, 222.8, 226.8         123.4, 130.2, 133.8
+est_int      213.9, 220.4, 223.3         122.3, 127.9, 130.0
+apb (pclk)   79.2, 80.7, 81.7            43.2, 45.9, 47.3
+===========  ==========================  ==========================
+
+The mean arrival of clk over all registers is 225.0 ps at SS, 164.7 ps at
+TT and 131.0 ps at FF, and that of pclk 79.5 ps at SS (sign-off timing).
+The own clock check reads an insertion of 244.2 ps and a skew of 32.6 ps
+at SS over all clk registers, against limits of 350 ps and 80 ps.
+
+14.4 Power and supply
+---------------------
+
+The sign-off power check of 1.4 ran the workload of the locked testbench
+at 813.8 ps, at TT. The current is the instance power at 0.7 V. The
+figures below rest on the typical-only memory models and are estimates.
+
+============================  ==============  ==============
+Figure                        1.2 (r23)       1.4 (r30)
+============================  ==============  ==============
+Workload, as reported         52.70 mW        52.33 mW
+Workload, instance power      29.70 mW        29.33 mW
+Mean current per rail         42.4 mA         41.9 mA
+Mean current per feed point   0.42 mA         0.42 mA
+Static IR drop, VDD           0.71%           0.70%, 4.93 mV
+Static IR drop, VSS           0.71%           0.72%, 5.04 mV
+============================  ==============  ==============
+
+The 1.4 block draws 0.37 mW less than 1.2, nearly all in the clock tree
+(3.22 against 3.56 mW), since the tree of the smaller core has 78 fewer
+cells (run record r30). A column of four instances draws 117.3 mW with the memories
+counted once. The drop of both rails is worst at the coefficient table,
+near (49.1, 81.2) um, with ideal sources at the 200 feed points of section
+14.2 and the sign-off power, which counts the memories twice (section 7),
+so it is an upper bound for this layout. It is a quarter of the 2% (14 mV)
+share that section 2 gives the block grid.
+
+14.5 Views
+----------
+
+The views of 1.4 are built by ``make finish-1.4`` (GDS, routed netlist,
+SPEF and routed SDC in ``build/itria_ce_1_4/final``) and ``make
+handoff-views-1.4``, which renews ``views/1.4/``: the LEF abstract
+(outline, pins, M1 to M7 obstruction) and Liberty views at SS, TT and FF,
+each corner written in a run of its own and without driving cells at the
+ports. Every sign-off run of 1.4 compares them with the views it builds.
+The pair timing of two abutted 1.4 instances with the views agrees with
+the flat timing of the routed netlists within 6.8 ps at every corner, the
+worst on the ``est_int_ready`` hold path at SS (``make check-pair-1.4``,
+limit 10 ps).

@@ -39,17 +39,22 @@ r25   1ec718f     1.2 at 739.8  -51.8   -10,079  ..      ..        ..     8,046 
 r26   1ad592c     1.3 layouts   +19.8   0        +8.0    ..        0      8,371     r26_layouts_1_3.rst
 r27   6a061c8     1.3 sign-off  +26.1   0        +8.0    ..        0      8,371     r27_signoff_1_3.rst
 r28   5a82dcb     1.3 release   +26.1   0        +8.0    ..        0      8,371     r28_release_1_3.rst
+r29   be4492e     1.4 trial     +8.1    0        +10.0   0         ..     ..        r29_trial_1_4.rst
+r30   be4492e     1.4 sign-off  +17.7   0        +8.1    0         0      8,022     r30_layouts_1_4.rst
 ====  ==========  ============  ======  =======  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
 macros add 4,604.7 um2 in every run. Runs r01 to r08 are of the eight-lane
 design, and r09 on of the ten-lane design. Runs r19 and r20 are of release
 1.1, the 1.0 layout with the metal-only ECO of the pilot peak flag, and
-r21 on of release 1.2, the power recovery,   and r25 on of release 1.3, the
-1351.68 MHz grade. The figures of r22 are those of its last layout (g) at
+r21 on of release 1.2, the power recovery, and r25 on of release 1.3, the
+1351.68 MHz grade, and r29 on of release 1.4, the 1.2 block in the
+162.0 um high outline. The figures of r22 are those of its last layout (g) at
 the ECO stage, on sign-off parasitics, and those of r26 of its layout d
 there. Run r25 times the 1.2 layout at 739.8 ps, before the 1.3 RTL was
-fixed. The
+fixed. The figures of r29 are the flow's estimates at global route of
+its run c, whose settings 1.4 keeps, and those of r30 the recorded
+sign-off of its layout b. The
 synthesis slack of r01 and r09 is the layout estimate of synthesis, and
 the overflow of r10 and r11 counts tracks over the adjusted capacity of
 global route on gcell edges that still had free tracks.
