@@ -41,6 +41,7 @@ r27   6a061c8     1.3 sign-off  +26.1   0        +8.0    ..        0      8,371 
 r28   5a82dcb     1.3 release   +26.1   0        +8.0    ..        0      8,371     r28_release_1_3.rst
 r29   be4492e     1.4 trial     +8.1    0        +10.0   0         ..     ..        r29_trial_1_4.rst
 r30   be4492e     1.4 sign-off  +17.7   0        +8.1    0         0      8,022     r30_layouts_1_4.rst
+r31   cf0ced6     1.4 release   +17.7   0        +8.1    0         0      8,022     r31_release_1_4.rst
 ====  ==========  ============  ======  =======  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
