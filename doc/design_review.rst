@@ -119,17 +119,23 @@ and a minor one leaves a behaviour unstated.
 |     |                                      |          | section 4.1).                        |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 | S3  | A legal rst_n pulse of 8 clk cycles  | Serious  | The pclk copy of rst_n clears the    | reset_core, reset_apb  |
-|     | is shorter than a pclk period, so an |          | request, and the core ignores        |                        |
-|     | APB request raised before the reset  |          | requests until the release of that   |                        |
-|     | can be taken as a new one after it.  |          | copy is synchronised back            |                        |
-|     |                                      |          | (specification, section 4.1).        |                        |
+|     | is shorter than a pclk period, so an |          | request, and after a reset that sets |                        |
+|     | APB request raised before the reset  |          | the fence the core ignores requests  |                        |
+|     | can be taken as a new one after it.  |          | until the release of that copy is    |                        |
+|     |                                      |          | synchronised back. A pulse that      |                        |
+|     |                                      |          | starts while the core still sees an  |                        |
+|     |                                      |          | earlier copy may set no fence, and a |                        |
+|     |                                      |          | write then refused may have taken    |                        |
+|     |                                      |          | effect (specification, section 4.1). |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 | S4  | Advancing the Gold sequence ahead of | Serious  | c_init is captured at the accepted   | cinit (CINIT changed   |
 |     | pil_first uses the old c_init, so a  |          | pil_first beat, which waits in the   | between back-to-back   |
 |     | symbol whose CINIT0 or CINIT1 was    |          | skid buffer with pil_ready low while | symbols), workload     |
 |     | changed is descrambled with the      |          | both generators advance (at most 500 |                        |
 |     | previous value.                      |          | cycles). The ring buffers hide the   |                        |
-|     |                                      |          | stall (specification, section 3.1).  |                        |
+|     |                                      |          | stall in the cases of specification  |                        |
+|     |                                      |          | section 3.3, and otherwise it adds   |                        |
+|     |                                      |          | to the spacing of symbols.           |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 | S5  | Nothing says what becomes of the     | Minor    | After the reset ENABLE is 0, and     | reset_core             |
 |     | rest of a symbol that rst_n          |          | beats are discarded until software   |                        |

@@ -163,11 +163,14 @@ this order. Both clocks run throughout.
 Step  Action                                               Condition
 ====  ===================================================  =====================================================
 1     Assert rst_n and presetn, then release them.         Low for at least the times listed above.
-2     Wait for the APB side to leave reset.                Until two to four pclk edges after rst_n rises, every
-                                                           access ends with apb_pslverr and has no effect. The
-                                                           bridge starts no transfer for 3 pclk cycles after
-                                                           presetn rises. An access refused in this time is
-                                                           repeated.
+2     Wait for the APB side to leave reset.                Until two to four pclk edges after rst_n rises, and
+                                                           up to five after a pulse shorter than one pclk
+                                                           period (up to seven where the synchronisers resolve
+                                                           late), every access ends with apb_pslverr and has no
+                                                           effect, except as specification 4.1 gives for a core
+                                                           reset. The bridge starts no transfer for 3 pclk
+                                                           cycles after presetn rises. An access refused in
+                                                           this time is repeated.
 3     Write NPRB, START_PRB, CINIT0, CINIT1, SERVED and    The order is free. A write of NPRB with 0 or a value
       THRESH.                                              over 273 ends with apb_pslverr and has no effect.
 4     Write COEF[0] to COEF[215].                          Only while STATUS.BUSY is 0, which holds after a
@@ -178,10 +181,11 @@ Step  Action                                               Condition
 ====  ===================================================  =====================================================
 
 A symbol captures its settings when its first beat is accepted, so a
-register write during a symbol takes effect at the next symbol. A COEF
-access while STATUS.BUSY is 1 ends with apb_pslverr and has no effect. A
-COEF write in the same cycle as a pil_first beat is done, and the first
-solve of the symbol waits for it.
+register write takes effect at the first symbol whose first beat is accepted
+after the write has reached the register (interface description, section
+1.4). A COEF access while STATUS.BUSY is 1 ends with apb_pslverr and has no
+effect. A COEF write in the same cycle as a pil_first beat is done, and the
+first solve of the symbol waits for it.
 
 A core reset alone clears the datapath, the ring pointers and the register
 file, so CTRL.ENABLE returns to 0, but it keeps the contents of the
@@ -191,10 +195,11 @@ estimate valids go low on the first clk edge that sees the synchronised
 reset, the third or fourth edge after rst_n falls, and a beat on that edge
 still transfers.
 
-An APB reset alone clears only the bridge. A transfer already passed to
-the core completes there and its acknowledge is discarded. A master that is
-not reset with the bridge sees its access restarted, so a write in it may
-be done twice. Neither reset touches the LLR bus (section 5).
+An APB reset alone clears only the bridge. A transfer already passed to the
+core (specification, section 4.2) completes there and its acknowledge is
+discarded. A master that is not reset with the bridge sees its access
+restarted, so a write in it may be done twice. Neither reset touches the LLR
+bus (section 5).
 
 In scan shift scan_en and scan_mode are 1, both clocks run at 100 MHz,
 scan_mode holds both synchronised resets inactive and opens every clock

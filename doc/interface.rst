@@ -24,7 +24,8 @@ apb_pwrite          in     1      pclk    write
 apb_pwdata          in     32     pclk    write data
 apb_prdata          out    32     pclk    read data, valid with apb_pready
 apb_pready          out    1      pclk    transfer ends
-apb_pslverr         out    1      pclk    transfer ends in error, with no effect
+apb_pslverr         out    1      pclk    transfer ends in error, with no effect, except
+                                          as specification 4.1 gives for a core reset
 pil_data            in     96     clk     pilot beat, antenna a in bits 24a+23:24a
 pil_valid           in     1      clk     beat valid
 pil_ready           out    1      clk     beat accepted when valid and ready
@@ -92,14 +93,17 @@ transferred last, or the values that the reset left.
 
 Whatever enters on ``llr_in_*`` leaves on ``llr_out_*`` exactly two cycles
 later, unchanged. A cycle with ``llr_in_valid`` low passes on as a cycle with
-``llr_out_valid`` low; the data of such a cycle is not defined.
+``llr_out_valid`` low; the data and tag of such a cycle are not defined.
 
 1.4 APB
 -------
 
 The bridge follows APB3. Every transfer that reaches the core takes at least
 four wait states while it crosses into ``clk`` and back. An access refused
-while the core is in reset ends after one wait state. Bits 1:0 of ``apb_paddr`` are ignored, and
+while the core is in reset ends after one wait state, and one whose request
+was raised before the ``pclk`` copy of ``rst_n`` was asserted ends with
+``apb_pslverr`` on the first ``pclk`` edge that sees the copy
+(specification, section 4.1). Bits 1:0 of ``apb_paddr`` are ignored, and
 ``apb_pstrb`` and ``apb_pprot`` are not provided.
 
 ``apb_pready`` is 1 for one ``pclk`` cycle at the end of each transfer, in
@@ -117,9 +121,12 @@ synchroniser in ``clk``. The bridge raises the request on the rising
 the transfer (edge P). The rising ``clk`` edges after P are called e1, e2,
 e3 and e4 below. With the core idle (no access in progress and no core
 reset), the core takes the access in the ``clk`` cycle that follows e2, so
-a register read returns the value that stands after e2. These edges hold
-in a zero-delay simulation. In silicon the synchroniser can resolve one
-edge later, which moves all of them by one cycle.
+a register read returns the value that stands after e2. A register write
+takes effect on e4, so a symbol whose first beat is accepted on e4 or
+earlier captures the value from before the write, and one accepted on e5
+or later the new value. These edges hold in a zero-delay simulation. In
+silicon the synchroniser can resolve one edge later, which moves all of
+them by one cycle.
 
 2. Registers
 ============
@@ -157,8 +164,8 @@ write of STATUS with bit 1 at 0                  no effect; ends without error
 read or write of COEF while idle                 done; a read returns bits 19:0 of the word
 read or write of COEF while busy                 no effect, reads 0; ends with apb_pslverr
 any other offset                                 no effect, reads 0; ends with apb_pslverr
-any access while the pclk copy of rst_n is       no effect, reads 0; ends with apb_pslverr
-asserted (specification, section 4.1)
+any access while the pclk copy of rst_n is       no effect, except as specification 4.1 gives
+asserted (specification, section 4.1)            for a core reset, reads 0; ends with apb_pslverr
 ===============================================  ===================================================
 
 A register write while a symbol is in progress is allowed and takes effect at
@@ -205,7 +212,8 @@ Requests                                            Outcome
 COEF write and a pil_first beat in the same cycle   the write is judged against BUSY before the beat:
                                                     it is done, and the symbol's first solve waits for it
 COEF access and a symbol in progress                the access ends with apb_pslverr and no effect
-register write and a symbol start in one cycle      the symbol captures the value from before the write
+register write and a symbol start                   a first beat accepted on e4 or earlier captures
+                                                    the value from before the write (section 1.4)
 register write during a symbol                      the symbol keeps the values it captured
 STATUS clear and a peak beat in one cycle           the set wins, and PEAK stays 1
 STATUS read and a peak beat in one cycle            the read returns PEAK from before that beat

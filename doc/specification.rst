@@ -240,20 +240,28 @@ until software has restored the configuration, set ``ENABLE``, and a
 ``pil_first`` beat arrives.
 
 At symbol start the block advances both Gold generators by
-``1600 + 12 * START_PRB`` steps. ``pil_ready`` stays low for at most 500
-cycles while it does. The ring buffers hide this stall when symbols follow
-back to back.
+``1600 + 12 * START_PRB`` steps, 16 steps a cycle and then single steps.
+With the cycles to enter and leave it, the advance takes
+
+::
+
+    a(S) = 102 + floor(3S / 4) + 2 * (3S mod 4)
+
+cycles at START_PRB S, from 102 at S = 0 to 489 at S = 509. ``pil_ready``
+stays low for at most 500 cycles while it does. Section 3.3 gives the
+cases in which the ring buffers hide this stall when symbols follow back
+to back.
 
 3.2 Busy and coefficient table access
 -------------------------------------
 
 ``STATUS.BUSY`` is set at most five cycles after the beat that starts a
-symbol is accepted, and stays set until both streams have sent the closing
-beat of the last started symbol. A table write accepted in those few cycles
-is done, and the symbol's first solve waits for it. An APB write or read
-of the coefficient table while busy ends with ``apb_pslverr`` and has no
-effect. A table write accepted while idle reaches the macro before the first
-solve of any later symbol.
+symbol is accepted. It stays set until the closing beat of the last started
+symbol has transferred on both streams, and clears on the next ``clk`` edge.
+A table write accepted in those few cycles is done, and the symbol's first
+solve waits for it. An APB write or read of the coefficient table while busy
+ends with ``apb_pslverr`` and has no effect. A table write accepted while
+idle reaches the macro before the first solve of any later symbol.
 
 3.3 Throughput
 --------------
@@ -274,9 +282,35 @@ A four-PRB group with both CDM groups active therefore takes 252 cycles,
 and 126 when one CDM group is empty. A full-band symbol of 273 PRBs (68
 groups of four PRBs and one of one) takes 68 * 252 + 72 = 17,208 solver
 cycles, or 68 * 126 + 36 = 8,604 with one CDM group empty throughout. The
-solver starts each pass in the cycle after the previous one ends, so
-symbols that follow back to back with the source and sinks ready are spaced
-by exactly these figures (17,208 cycles is 14.0 us).
+solver starts each pass in the cycle after the previous one ends.
+
+Symbols that follow back to back with the source and sinks ready are
+spaced by exactly their solver cycles when the solver work left in the
+pilot ring at the end of a symbol covers the next symbol's advance, its
+first group of beats and that group's detection. The ring holds five
+groups, so this depends on the size of the last group and on START_PRB.
+The cases listed below are spaced by their solver cycles.
+
+=====================================  ==============================  ====================
+Active sets                            PRBs in the symbol              START_PRB
+=====================================  ==============================  ====================
+both CDM groups active in every group  11 or more                      every value
+one CDM group empty throughout         40 or more, a multiple of four  every value
+one CDM group empty throughout         41 or more, two or three over   a(S) at most 476,
+                                       a multiple of four              every S up to 492
+one CDM group empty throughout         41 or more, one over a          a(S) at most 446,
+                                       multiple of four (the full      every S up to 452
+                                       band)
+=====================================  ==============================  ====================
+
+Otherwise the solver waits at each symbol start. The head of ingest takes
+``I = a(S) + 12 * NPRB + 21 * (G - 1)`` cycles for a symbol of G groups,
+one cycle a beat and 21 cycles for the detector after each group but the
+last. With W the symbol's solver cycles, the spacing then lies between
+``max(W, I)`` and ``max(W, I) + 61`` cycles. Full-band symbols are spaced
+by at most 8,640 cycles with one CDM group empty (START_PRB 509) and by
+17,208 cycles (14.0 us) with both active, at every START_PRB. The cases
+and the bound come from sweeps of NPRB and START_PRB (run record r32).
 
 3.4 Pilot peak flag
 -------------------
@@ -319,29 +353,58 @@ the coefficient-table handshake, but not the contents of the memories.
 ``rst_n`` must stay low for at least 8 ``clk`` cycles with ``clk`` running,
 and every clock gate is held open while the core is in reset.
 
-``rst_n`` also reaches ``pclk``. A core reset sets a fence flag in ``clk``
-that is synchronised into ``pclk`` and held until the core has seen the
-``pclk`` copy asserted, so that a legal 8-cycle pulse, shorter than one
-``pclk`` period, is never missed. The ``pclk`` copy is asserted at most two
-``pclk`` edges after ``rst_n`` falls and released two to four edges after it
-rises. While it is asserted, every APB access ends with ``apb_pslverr`` and
+``rst_n`` also reaches ``pclk``, where the bridge takes its own synchronised
+copy. A core reset that starts while the core sees no copy asserted also
+sets a fence flag in ``clk``. The fence is synchronised into ``pclk``,
+asserts the copy there, and is held until the core has seen the copy
+asserted, so that a pulse shorter than one ``pclk`` period still reaches
+``pclk``. After such a reset the core ignores the APB handshake until the
+fence has cleared and the release of the copy has been synchronised back
+into ``clk``.
+
+The edges of the ``pclk`` copy are listed below, counted in ``pclk`` edges
+after the edge of ``rst_n``. The first column holds in a zero-delay
+simulation, and the second where every synchroniser of the fence's round
+trip (the fence into ``pclk``, the copy back into ``clk``, the cleared
+fence into ``pclk``) resolves one edge late.
+
+==========================================  ==========  ==================
+Edge of the pclk copy                       Zero delay  Synchronisers late
+==========================================  ==========  ==================
+asserted, after rst_n falls                 at most 2   at most 3
+released, after a pulse of at least one     2 to 4      up to 6
+pclk period
+released, after a shorter pulse             up to 5     up to 7
+==========================================  ==========  ==================
+
+While the copy is asserted, every APB access ends with ``apb_pslverr`` and
 has no effect. An access that ends before the copy is asserted ends
-normally, and a table or register write already passed to the core when
-``rst_n`` falls may or may not have taken effect. After the core leaves reset
-it ignores the APB handshake until the fence has cleared and the release of
-the ``pclk`` copy has been synchronised back into ``clk``, so that a request
-raised before the reset is never taken as a new one.
+normally, and a table or register write passed to the core before the
+``pclk`` copy is asserted may or may not have taken effect.
+
+A pulse that starts while the core still sees the copy of an earlier one,
+which it does until up to three ``clk`` edges after the ``pclk`` edge that
+follows the release, may set no fence of its own. It then reaches ``pclk``
+through the bridge's synchronised ``rst_n`` alone, so it may reach ``pclk``
+late, or not at all when it falls and rises between two ``pclk`` edges. A
+write whose P (interface description, section 1.4) comes on the first
+``pclk`` edge after such a pulse rises, or the second where the synchroniser
+resolves late, can then be taken by the core once it has left reset and
+still end with ``apb_pslverr``.
 
 4.2 APB reset
 -------------
 
 ``presetn`` is synchronised into ``pclk`` and clears only the APB bridge. It
-must stay low for at least 2 ``pclk`` cycles with ``pclk`` running. A
-transfer already passed to the core completes there, and its acknowledge is
-discarded. The bridge starts no new transfer until the core has withdrawn
-that acknowledge, and waits 3 ``pclk`` cycles after its own reset so that an
-acknowledge still in flight is seen first. A master that is not reset with
-the bridge sees its access restarted, so a write in it may be done twice.
+must stay low for at least 2 ``pclk`` cycles with ``pclk`` running. An
+access whose P (interface description, section 1.4) comes on or before the
+second ``pclk`` edge after ``presetn`` falls, or the third where the
+synchroniser resolves late, has been passed to the core. It completes there,
+and its acknowledge is discarded. The bridge starts no new transfer until
+the core has withdrawn that acknowledge, and waits 3 ``pclk`` cycles after
+its own reset so that an acknowledge still in flight is seen first. A master
+that is not reset with the bridge sees its access restarted, so a write in
+it may be done twice.
 
 4.3 LLR stages
 --------------
@@ -592,13 +655,10 @@ is held waits in the skid register (128 data bits and the tag), and the
 output register takes the skid register ahead of the buffer. The ready
 input then loads only the output register, the skid register and the
 three-bit beat count. The beat count keeps a skid beat's credit until the
-output register takes it, so the reads, and every beat, leave in the
-cycles of 1.2.
+output register takes it, so the reads leave in the cycles of 1.2, and
+every beat and closing beat transfers in the cycle that it does in 1.2.
 
-The latency of each interface is that of 1.2, as listed below. A symbol's
-last estimate may come up to 16 cycles later than in 1.2 by the targets of
-the grade, and comes 0 cycles later in every locked and directed run of
-the transfer trace comparison.
+The latency of each interface is that of 1.2, as listed below.
 
 =====================  =======================================  ==========
 Interface              Latency                                  Against 1.2

@@ -42,6 +42,7 @@ r28   5a82dcb     1.3 release   +26.1   0        +8.0    ..        0      8,371 
 r29   be4492e     1.4 trial     +8.1    0        +10.0   0         ..     ..        r29_trial_1_4.rst
 r30   be4492e     1.4 sign-off  +17.7   0        +8.1    0         0      8,022     r30_layouts_1_4.rst
 r31   cf0ced6     1.4 release   +17.7   0        +8.1    0         0      8,022     r31_release_1_4.rst
+r32   12b2eaf     RTL sweeps    ..      ..       ..      ..        ..     ..        r32_document_sweeps.rst
 ====  ==========  ============  ======  =======  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
@@ -55,7 +56,8 @@ the ECO stage, on sign-off parasitics, and those of r26 of its layout d
 there. Run r25 times the 1.2 layout at 739.8 ps, before the 1.3 RTL was
 fixed. The figures of r29 are the flow's estimates at global route of
 its run c, whose settings 1.4 keeps, and those of r30 the recorded
-sign-off of its layout b. The
+sign-off of its layout b. Run r32 sweeps the RTL of 1.4 in simulation for
+the figures of the specification. The
 synthesis slack of r01 and r09 is the layout estimate of synthesis, and
 the overflow of r10 and r11 counts tracks over the adjusted capacity of
 global route on gcell edges that still had free tracks.
