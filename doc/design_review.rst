@@ -361,11 +361,11 @@ below. These rows A1 to A4 are those of release 1.4.
 |     |                                      |          | Input port hold cells are not an     |                        |
 |     |                                      |          | area cause.                          |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
-| A2  | The floorplan check holds 52%        | Medium   | The 1.4 outline rule (ten M8 pitches | 1.4 floorplan check in |
-|     | starting utilisation within 3%, so   |          | high, the aspect of 1.0, 62.9% at    | CI, seen failing on    |
-|     | the 1.4 check fails at 63%, and made |          | the start) takes the place of 1.0's, | the outline of 1.2     |
-|     | only reported it would hold nothing. |          | and the 1.4 floorplan check holds    |                        |
-|     |                                      |          | the derived figure within 3%.        |                        |
+| A2  | The floorplan check holds 52%        | Medium   | The 1.4 floorplan check holds the    | 1.4 floorplan check in |
+|     | starting utilisation within 3%, so   |          | derived 62.9% (ten M8 pitches high,  | CI, seen failing on    |
+|     | the 1.4 check fails at 63%, and made |          | the aspect of 1.0) within 3%. The    | the outline of 1.2;    |
+|     | only reported it would hold nothing. |          | 52% of the requirements is not met   | the miss is listed     |
+|     |                                      |          | by 1.4 and is listed as a miss.      |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 | A3  | No 1.4 miss could be listed against  | None     | The locked list allows any item,     | lock check             |
 |     | the project's list of misses.        |          | with its figure and cause, for a     |                        |

@@ -712,7 +712,12 @@ Instance pitch in a column      178.2 um                  162.0 um
 ==============================  ========================  ========================
 
 The starting utilisation is the synthesised cells and the macros over the
-core area, and the 1.4 floorplan check holds it to 62.9% within 3%. The
+core area. The requirements set the outline from 52%, and release 1.4
+misses that target: at 52% the 1.2 synthesis would need a core of
+21,167 um2, the size of the 1.2 core, where ten M8 pitches and the aspect
+of 1.0 leave 17,488 um2. The 1.4 floorplan check therefore holds its
+figure to the derived 62.9% within 3%, not to the 52% of the
+requirements. The
 scan-swapped netlist fills 62.7% of the 1.4 rows at global placement
 (49.9% in 1.2). The 1.2 placement density stood 12 points above that fill,
 and 1.4 keeps the same headroom, rounded up to 0.78 so that the timing

@@ -35,31 +35,31 @@ and clocking, section 9). The LEF abstract and the Liberty views at SS, TT
 and FF are kept in `views/`, and those of releases 1.1 to 1.4 in
 `views/1.1/` to `views/1.4/`.
 
-The releases are listed below. Releases 1.0 and 1.1 are not signed off:
-both end on the mutant draw over all modules alone, which catches 25 of 30
-against a bar of 26. Release 1.2 ends **SIGNOFF PASS** under the release
-bars (r24), but two of its own checks against 1.1 fail, the clock arrival
-at the port registers and the Liberty arcs, each by more than its 10 ps,
-so it is not signed off at every target (Open, below). Release 1.3, the
-1351.68 MHz grade of 1.2, ends **SIGNOFF PASS** under the release bars
-(r28), and every own check of 1.3 passed. Release 1.4, the 1.2 block in a
-162.0 um high outline, ends **SIGNOFF PASS** under the release bars
-(r31) and meets every target by the sign-off figures; every own check of
-1.4 passed, and one own class timer reading of shift-mode hold, 0.4 ps
-under the 6 ps target where the sign-off reads +8.1 ps, is listed under
-Open. On a faster
-machine the mutant draw of 1.0 has once ended at 26 of 30 and passed,
-since its set-aside analysis of survivor 2 finished within the command's
-CPU limit; on this machine it stops at the limit (r28, r31), and the row
-stays (`tb/pending`).
+The releases are listed below. The release run of 1.0 (r18) ended on the
+mutant draw over all modules alone, which caught 25 of 30 against a bar of
+26. Its layout, rebuilt byte for byte, now ends **SIGNOFF PASS** under the
+release bars (r33), since the sign-off command now sets one survivor aside
+by rule and catches 26 of 30, and every own check of 1.0 passed. Release
+1.1 is not signed off: its draw still ends at 25 of 30. Release 1.2 ends
+**SIGNOFF PASS** under the release bars (r24), but two of its own checks
+against 1.1 fail, the clock arrival at the port registers and the Liberty
+arcs, each by more than its 10 ps, so it is not signed off at every target
+(Open, below). Release 1.3, the 1351.68 MHz grade of 1.2, ends **SIGNOFF
+PASS** under the release bars (r28), and every own check of 1.3 passed.
+Release 1.4, the 1.2 block in a 162.0 um high outline, ends **SIGNOFF
+PASS** under the release bars (r31), and every own check of 1.4 passed,
+but it misses the starting utilisation of the requirements: its outline
+starts at 62.9% against 52% (Open, below). One own class timer reading of
+its shift-mode hold, 0.4 ps under the 6 ps target where the sign-off reads
++8.1 ps, is listed under Open too.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.0 | 8211be1 | r18 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | first release |
+| 1.0 | 8211be1 | r18, r33 | SIGNOFF FAIL in r18, on the mutant draw alone (25 of 30, bar 26); the same layout SIGNOFF PASS under the release bars in r33 (26 of 30), every own check passed | first release |
 | 1.1 | 38b08da | r20 | SIGNOFF FAIL, on the mutant draw alone (25 of 30, bar 26) | STATUS.PEAK, a sticky flag of a pilot value of at least 1024 or at most -1025, made in metal only on 27 spare cells; a STATUS write now ends without error |
 | 1.2 | 1ec718f | r24 | SIGNOFF PASS under the release bars; two own checks against 1.1 missed (clock arrival, Liberty arcs) | power recovery: clock gates at the nine memories and 13 at register banks, HB cells for hold, a new layout; 52.70 mW as reported on the workload against 72.15 mW (estimate); clock arrival at the port registers and the Liberty arcs miss their 10 ps limits against 1.1 |
 | 1.3 | 5a82dcb | r28 | SIGNOFF PASS under the release bars; every own check passed | the 1351.68 MHz grade of 1.2 (739.8 ps): a skid register in each estimate reader, synthesis and a new layout at 739.8 ps on the floorplan of 1.2, port registers at their pins; the same function, cycles, pins and outline as 1.2; 57.66 mW as reported (estimate) |
-| 1.4 | cf0ced6 | r31 | SIGNOFF PASS under the release bars; every target met by the sign-off figures, every own check passed | area recovery: the 1.2 RTL byte for byte at 1228.8 MHz in a 111.96 x 162.0 um die (18,137.5 um2 against 21,940), ten M8 pitches high; new pins, grid, feed points and views; all four HB cells for hold and an ECO hold floor of 6 ps; 52.33 mW as reported (estimate) |
+| 1.4 | cf0ced6 | r31 | SIGNOFF PASS under the release bars, every own check passed; starting utilisation 62.9% against 52% (missed) | area recovery: the 1.2 RTL byte for byte at 1228.8 MHz in a 111.96 x 162.0 um die (18,137.5 um2 against 21,940), ten M8 pitches high; new pins, grid, feed points and views; all four HB cells for hold and an ECO hold floor of 6 ps; 52.33 mW as reported (estimate) |
 
 Release 1.1 (ITRIA-CE specification, section 6.1) keeps the RTL and the
 build of 1.0 and adds its own RTL and testbench patches (`eco/1.1/`), a
@@ -160,7 +160,10 @@ spares are pale red.
 (run r17, 69 minutes on 8 threads) rebuilt the 1.0 layout of r16 byte for
 byte and ended **SIGNOFF OPEN** on the mutant draw alone. Its release run
 (r18, on commit 8211be1) ended SIGNOFF FAIL on the same draw, since a
-release allows nothing open.
+release allows nothing open. In r33 the same layout, built again from an
+empty build folder and equal to it byte for byte, ended **SIGNOFF PASS**
+under the release bars with 31 checks passed, the mutant draw at 26 of 30
+and the record of r17 among them, and every own check of 1.0 passed.
 
 The sign-off of 1.1 (run r19, `--record` on commit 1f51982, after a build
 from empty that rebuilt 1.0 and its views byte for byte) passed 30 checks,
@@ -234,13 +237,14 @@ same figures.
 | Full-band symbol | <= 20,000 cycles (specified 17,208) | 17,206 cycles (14.0 us) | 17,206 cycles | 17,206 cycles | 17,206 cycles (12.7 us) | 17,206 cycles |
 | SLVT share | <= 32% of cells | 8.7% | 8.7% | 7.6% (r24) | 12.3% (r28) | 10.1% |
 | Static IR drop per rail | <= 3% (block design target 2%) | 0.88% VDD, 0.87% VSS | 0.88% VDD, 0.87% VSS | 0.71% at worst | 0.76% VDD, 0.70% VSS | 0.70% VDD, 0.72% VSS, at the 200 feed points of the 1.4 outline |
+| Starting utilisation, cells and macros over the core | 52%, the outline set from it | 52.0% from synthesis (r09), 53.0% at the floorplan stage (r33) | the outline and netlist of 1.0 | 51.8% from synthesis, 52.9% at the floorplan stage (r33) | 54.0% at the floorplan stage (r33) | **62.9%** from synthesis, 64.1% at the floorplan stage (r33), missed |
 | Die area | goal <= 21,940 um2, 1.4 <= 18,150 um2 | 21,940 um2 (123.12 x 178.2 um) | 21,940 um2, the same outline | 21,940 um2, the same outline | 21,940 um2, the outline of 1.2 | **18,137.5 um2** (111.96 x 162.0 um, goal 18,150) |
 | Cells added, removed, moved, resized against 1.0 | 0 each | | 0, 0, 0, 0 (30 cells rewired, 65 nets rerouted) | not a target (new layout) | not a target (new layout) | not a target (new layout) |
 | Router and deck DRC, LVS | 0 | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
 | LLR pins abut, south matches north | every pin | 265 of 265 | 265 of 265 | 265 of 265 (r24) | 265 of 265 (r28) | 265 of 265 at a 162.0 um pitch |
 | Pair boundary timing, views against routed netlists | within 10 ps | 3.3 ps worst | 3.3 ps worst (scan_in[3], hold at SS) | 5.8 ps worst (scan_in[6], hold at SS, r24) | 7.7 ps worst (scan_in[9], hold at SS, r28) | 6.8 ps worst (est_int_ready, hold at SS) |
 | Coverage, lines and branches | >= 90% | 99.8%, 99.0% | 99.8%, 99.0% | 99.8%, 98.7% | 99.8%, 98.8% | 99.8%, 98.7% |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | **25 of 30** (open), 20 of 20 | **25 of 30** (open), 20 of 20 | 26 of 30, 20 of 20 | 27 of 30, 20 of 20; the three survivors caught by directed runs of the 1.3 bench | 26 of 30, 20 of 20 |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (r33; 25 of 30 in r17) | **25 of 30** (open), 20 of 20 | 26 of 30, 20 of 20 | 27 of 30, 20 of 20; the three survivors caught by directed runs of the 1.3 bench | 26 of 30, 20 of 20 |
 | Spare cells | about 1% of placed cells | 456 in 38 clusters | 429 free, 27 used in clusters 00 to 05 | 456 in 38 clusters, as 1.0 | 456 in 38 clusters, as 1.0 | 456 in 38 clusters, 1.01% of placed cells |
 | Cells | planned 48,000 placed | 41,477 synthesised, 49,734 final | 41,212 synthesised (reference only), 49,734 final | 40,955 synthesised, 49,246 final | 43,224 synthesised, 51,696 final | 40,955 synthesised, 49,109 final |
 | Power at full clock, TT, workload | | 72.2 mW as reported, 49.2 mW with the memories counted once (estimate) | 72.1 mW as reported (estimate) | **52.70 mW** as reported, 29.70 mW with the memories counted once (goal 53.0 mW, estimate) | **57.66 mW** as reported, 32.36 mW with the memories counted once (goal 60.0 mW, estimate) | **52.33 mW** as reported, 29.33 mW with the memories counted once (goal 53.0 mW, estimate) |
@@ -252,22 +256,19 @@ same figures.
 
 Open:
 
-- Mutants over all modules: 25 of 30 caught, one under the bar, in both
-  releases. Four survivors stop at the sign-off command's fixed proof
+- Mutants over all modules of 1.1 (the patched RTL): 25 of 30 caught, one
+  under the bar. Four survivors stop at the sign-off command's fixed proof
   limits (20 s of CPU for the output proof, 16 s for the set-aside
   analysis, the same at patience 3 and 30), and no output differs in any
   cycle of the twelve runs with any of the five (r14). The fifth
   (`sh_noise` loaded when no symbol fires) changes state only from a start
   without reset with NPRB at 0, a value the register refuses. The row in
   `tb/pending` starts with `tool:` and gives each cause. It was tried again
-  on sign-off command 1.6d in r19, r28 and r31, with the same five
-  survivors at the same limits on this machine; on a faster machine the
-  analysis of survivor 2 finished within its limit and 1.0 passed at 26
-  of 30.
-- The same draw over all modules of 1.1 (the patched RTL) catches the
-  same 25 of 30 with the same survivors, none of them in the peak flag, and
-  stands as a `tool:` row of its own in `tb/pending`. Six mutants made by
-  hand in the new logic were each caught by the 1.1 testbench (r19).
+  on sign-off command 1.6d in r19, r28, r31 and r33, with the same five
+  survivors. The same draw on the 1.0 RTL now sets survivor 2 aside by rule
+  and passes at 26 of 30 (r33), so its row was removed; on 1.1 survivor 2
+  still stops at the limit. Six mutants made by hand in the new logic of
+  1.1 were each caught by the 1.1 testbench (r19).
 - Limits of the 1.1 checks (r19): the testbench checks that expect PEAK
   at 0 cannot fail on the 1.0 RTL, which reads bit 1 as 0; a peak beat on
   the edge where rst_n falls and presetn in the setup phase of a clear are
@@ -334,6 +335,13 @@ Open:
   stopped in the scan order walk, on a flop of a clock net that the walk
   had not reached (r29). The 13.0 um channel of the release does not meet
   it, and the walk was not mended.
+- Release 1.4, starting utilisation: 62.9% against the 52% of the
+  requirements, a miss listed in `tb/pending`. An outline of ten M8
+  pitches (162.0 um) at the aspect of 1.0 is at most 112.0 um wide, and
+  its 17,488 um2 core takes the 11,006.7 um2 of cells and macros of the
+  1.2 synthesis at 62.9%; 52% needs a core of 21,167 um2, the size of the
+  1.2 core. The 1.4 floorplan check holds the derived 62.9% within 3%, so
+  no script fails on this miss.
 - Release 1.4 keeps the input port hold cells of 1.2's budgets (1,229 of
   its 2,429 hold cells, r30), whose cause is given for 1.3 above (r26).
 - The sign-off equivalence and rtl checks compare functional mode only
@@ -367,7 +375,7 @@ ASAP7 platform, Verilator and OpenSTA.
 | `make path-classes-1.2`, `make path-classes-1.3`, `make hold-classes-1.3`, `make compare-lef-1.3`, `make power-table-1.3`, `make arrival-1.3` | the 1.2 block at 739.8 ps and the 1.3 block by path class, hold buffers by class, the LEF against 1.2, the power table and the port register clocks |
 | `make finish-1.4`, `make handoff-views-1.4` | release 1.4: the patched copies of 1.2 and the whole flow in the 162.0 um outline in `build/itria_ce_1_4`, with its views in `views/1.4/` |
 | `make grt-1.4`, `make grt-pictures-1.4` | the 1.4 flow to global route with its timing estimate, and the layout and congestion pictures to judge it before detailed routing |
-| `make check-function-1.4`, `make check-floorplan-1.4`, `make check-feeds-1.4`, `make check-abutment-1.4`, `make check-pair-1.4` | the 1.2 testbench on the 1.4 build, the floorplan check of the 162.0 um outline (its fault is the sign-off configuration's `outline_of_1_2`), the feed points, abutment and pair timing at the 162.0 um pitch; the other `check-*-1.4` targets are those of 1.2 |
+| `make check-function-1.4`, `make check-floorplan-1.4`, `make check-feeds-1.4`, `make check-abutment-1.4`, `make check-pair-1.4` | the 1.2 testbench on the 1.4 build, the floorplan check of the 162.0 um outline, which holds the derived 62.9% in place of 52% (its fault is the sign-off configuration's `outline_of_1_2`), the feed points, abutment and pair timing at the 162.0 um pitch; the other `check-*-1.4` targets are those of 1.2 |
 | `make signoff-run-1.4`, `make path-classes-1.4`, `make hold-classes-1.4`, `make power-table-1.4`, `make area-origin-1.4`, `make arrival-1.4` | the sign-off command on 1.4, its paths and hold cells by class, the power table, the cell area by origin against 1.2, and the port register clocks |
 | `make units-picture-1.4` | the unit picture of the routed 1.4 layout |
 
