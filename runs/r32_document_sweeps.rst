@@ -7,7 +7,7 @@ Two runs were added to a copy of the 1.2 testbench on the patched RTL of
 (sections 3.1, 3.3 and 4.1). The patch is ``runs/r32_sweeps.patch``. It
 applies to the patched testbench that ``make source-1.2`` writes, and the
 simulator ran each run alone with the seed of the locked runs. Neither
-run is part of the testbench or of CI. Each of the 2,848 spacing runs
+run is part of the testbench or of CI. Each of the 2,976 spacing runs
 ended with the testbench's own checks passing. The one reset copy run,
 which sends no symbol, ended with the single error that no symbol was
 checked.
@@ -20,7 +20,7 @@ back with the source always valid and both sinks always ready, and prints
 the cycle of each symbol's last closing beat. THRESH and the noise level
 are 0xFFFF, so nothing is detected and the active sets follow SERVED. The
 spacing is taken between the closing beats of symbols 0 to 3, since the
-last symbol has nothing behind it. Four sweeps ran, 2,848 runs in all:
+last symbol has nothing behind it. Five sweeps ran, 2,976 runs in all:
 
 =============================  ==================  ===============
 NPRB                           START_PRB           SERVED
@@ -30,6 +30,8 @@ NPRB                           START_PRB           SERVED
 270 to 273
 11 to 16                       440 to 511          0x5
 1 to 24                        511                 0x5, 0x1
+16 values from 45 to 203       8 values from 440   0x1
+                               to 493
 =============================  ==================  ===============
 
 START_PRB 509 gives the longest Gold advance. The advance is
@@ -58,13 +60,15 @@ NPRB modulo 4               Spacing equals solver cycles  First advance not hidd
 1 (41, 137, 273)            a(S) at most 446              a(S) = 447 (START_PRB 453)
 ==========================  ============================  ===========================
 
-The threshold is the same for every NPRB of a class. Since a(S) is not
+The threshold is the same for every NPRB of a class, and the fifth sweep,
+at NPRB 45 to 51, 74, 75, 100 to 103 and 201 to 203 and START_PRB on both
+sides of each threshold, agreed with it in all 128 runs. Since a(S) is not
 monotonic in S, START_PRB 454 to 456 are hidden while 453 is not, so the
 specification gives the START_PRB bounds below which every value is
 hidden (452 and 492). The full band at START_PRB 509 is spaced by 8,640
 cycles, 36 over its 8,604 solver cycles, and by 8,639 at 511.
 
-Over all 2,848 runs the spacing T never fell below ``max(W, I)``, where W
+Over all 2,976 runs the spacing T never fell below ``max(W, I)``, where W
 is the symbol's solver cycles, and never exceeded it by more than 61
 cycles (33 PRBs, SERVED 0x1, START_PRB 509: 1,114 cycles against W = 1,044
 and I = 1,053). The excess comes from the pilot buffer port, which the
