@@ -168,7 +168,12 @@ Step  Action                                               Condition
                                                            period (up to seven where the synchronisers resolve
                                                            late), every access ends with apb_pslverr and has no
                                                            effect, except as specification 4.1 gives for a core
-                                                           reset. The bridge starts no transfer for 3 pclk
+                                                           reset: after a pulse that started while the core
+                                                           still saw the copy of an earlier one, a write whose
+                                                           edge P (interface description, section 1.4) is the
+                                                           first pclk edge after rst_n rises, or the second
+                                                           where the synchroniser resolves late, may have taken
+                                                           effect. The bridge starts no transfer for 3 pclk
                                                            cycles after presetn rises. An access refused in
                                                            this time is repeated.
 3     Write NPRB, START_PRB, CINIT0, CINIT1, SERVED and    The order is free. A write of NPRB with 0 or a value
