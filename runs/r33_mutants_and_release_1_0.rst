@@ -83,6 +83,15 @@ The own checks of 1.0 then ran on the same build, each with
 the floorplan, the four-state reset, abutment (265 of 265), pair timing
 and the equivalence of the placed netlist with the RTL.
 
+The same sequence was then repeated on a fresh clone of commit a95b141
+with an empty build folder, six threads and CI's sign-off command, in 38
+minutes (2,288 s) alongside a CI run. It rebuilt the same layout, equal to
+the release hashes and the committed views, and ended ``SIGNOFF PASS
+itria_ce: 30 passed; not applicable: lock, frozen, antenna, levels``, the
+mutant draw again at 26 of 30. The lock check had nothing to compare
+there, since the clone's parent folder holds no lock, and it passed in the
+first run. The eight own checks passed again.
+
 Starting utilisation
 ====================
 
