@@ -84,7 +84,7 @@ the floorplan, the four-state reset, abutment (265 of 265), pair timing
 and the equivalence of the placed netlist with the RTL.
 
 The same sequence was then repeated on a fresh clone of commit a95b141
-with an empty build folder, six threads and CI's sign-off command, in 38
+with an empty build folder and six threads, in 38
 minutes (2,288 s) alongside a CI run. It rebuilt the same layout, equal to
 the release hashes and the committed views, and ended ``SIGNOFF PASS
 itria_ce: 30 passed; not applicable: lock, frozen, antenna, levels``, the
