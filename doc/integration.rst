@@ -168,7 +168,7 @@ Step  Action                                               Condition
                                                            period (up to seven where the synchronisers resolve
                                                            late), every access ends with apb_pslverr and has no
                                                            effect, except as specification 4.1 gives for a core
-                                                           reset: after a pulse that started while the core
+                                                           reset. After a pulse that started while the core
                                                            still saw the copy of an earlier one, a write whose
                                                            edge P (interface description, section 1.4) is the
                                                            first pclk edge after rst_n rises, or the second

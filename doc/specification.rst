@@ -364,9 +364,9 @@ into ``clk``.
 
 The edges of the ``pclk`` copy are listed below, counted in ``pclk`` edges
 after the edge of ``rst_n``. The first column holds in a zero-delay
-simulation, and the second where every synchroniser of the fence's round
-trip (the fence into ``pclk``, the copy back into ``clk``, the cleared
-fence into ``pclk``) resolves one edge late.
+simulation, and the second where every synchroniser on the way (the
+bridge's ``rst_n``, the fence into ``pclk``, the copy back into ``clk``,
+the cleared fence into ``pclk``) resolves one edge late.
 
 ==========================================  ==========  ==================
 Edge of the pclk copy                       Zero delay  Synchronisers late
@@ -713,7 +713,7 @@ Instance pitch in a column      178.2 um                  162.0 um
 
 The starting utilisation is the synthesised cells and the macros over the
 core area. The requirements set the outline from 52%, and release 1.4
-misses that target: at 52% the 1.2 synthesis would need a core of
+misses that target. At 52% the 1.2 synthesis would need a core of
 21,167 um2, the size of the 1.2 core, where ten M8 pitches and the aspect
 of 1.0 leave 17,488 um2. The 1.4 floorplan check therefore holds its
 figure to the derived 62.9% within 3%, not to the 52% of the
