@@ -217,7 +217,8 @@ records of r30 and r31 and the documents of 1.4.
 
 Figures through the memories rest on the typical-only SRAM models and are
 estimates. The figures of 1.0 come from run r17 on commit cefb744, the
-same layout as the release run r18, those of 1.1 from run r19, and those
+same layout as the release run r18 and the sign-off r33, and where marked
+r33 from that run; those of 1.1 from run r19, and those
 of 1.2 from its recorded sign-off r23 on commit 1a30896 and the own checks
 run on that build. Those of 1.3 come from its recorded sign-off r27 on
 commit 6a061c8 (layout e) and, where marked r28, from the own checks of
