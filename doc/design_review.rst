@@ -134,8 +134,8 @@ and a minor one leaves a behaviour unstated.
 |     | changed is descrambled with the      |          | both generators advance (at most 500 |                        |
 |     | previous value.                      |          | cycles). The ring buffers hide the   |                        |
 |     |                                      |          | stall in the cases of specification  |                        |
-|     |                                      |          | section 3.3, and otherwise it adds   |                        |
-|     |                                      |          | to the spacing of symbols.           |                        |
+|     |                                      |          | section 3.3, and otherwise it can    |                        |
+|     |                                      |          | add to the spacing of symbols.       |                        |
 +-----+--------------------------------------+----------+--------------------------------------+------------------------+
 | S5  | Nothing says what becomes of the     | Minor    | After the reset ENABLE is 0, and     | reset_core             |
 |     | rest of a symbol that rst_n          |          | beats are discarded until software   |                        |

@@ -284,12 +284,13 @@ groups of four PRBs and one of one) takes 68 * 252 + 72 = 17,208 solver
 cycles, or 68 * 126 + 36 = 8,604 with one CDM group empty throughout. The
 solver starts each pass in the cycle after the previous one ends.
 
-Symbols that follow back to back with the source and sinks ready are
-spaced by exactly their solver cycles when the solver work left in the
-pilot ring at the end of a symbol covers the next symbol's advance, its
-first group of beats and that group's detection. The ring holds five
-groups, so this depends on the size of the last group and on START_PRB.
-The cases listed below are spaced by their solver cycles.
+Symbols with the same settings and active sets that follow back to back,
+with the source and sinks ready, are spaced by T cycles between their
+closing beats. T equals the symbol's solver cycles W when the solver work
+left in the pilot ring at the end of a symbol covers the next symbol's
+advance, its first group of beats and that group's detection. The ring
+holds five groups, so this depends on the size of the last group and on
+START_PRB. The cases listed below are spaced by their solver cycles.
 
 =====================================  ==============================  ====================
 Active sets                            PRBs in the symbol              START_PRB
@@ -303,14 +304,52 @@ one CDM group empty throughout         41 or more, one over a          a(S) at m
                                        band)
 =====================================  ==============================  ====================
 
-Otherwise the solver waits at each symbol start. The head of ingest takes
-``I = a(S) + 12 * NPRB + 21 * (G - 1)`` cycles for a symbol of G groups,
-one cycle a beat and 21 cycles for the detector after each group but the
-last. With W the symbol's solver cycles, the spacing then lies between
-``max(W, I)`` and ``max(W, I) + 61`` cycles. Full-band symbols are spaced
-by at most 8,640 cycles with one CDM group empty (START_PRB 509) and by
-17,208 cycles (14.0 us) with both active, at every START_PRB. The cases
-and the bound come from sweeps of NPRB and START_PRB (run record r32).
+In the other cases the solver may wait. The head of
+ingest takes ``I = a(S) + 12 * NPRB + 21 * (G - 1)`` cycles for a symbol
+of G groups, one cycle a beat and 21 cycles for the detector after each
+group but the last, and T is at least ``max(W, I)``. When every precoding
+group of the symbol has a served or detected port, which always holds
+when SERVED is not 0, T is at most ``max(W, I) + 61``.
+
+A precoding group with no served or detected port takes no solver cycles,
+but ingest still takes its beats at one a cycle and its 21 detector
+cycles, and the group holds a place in the ring. When such groups end a
+symbol, or form a run longer than the four groups that the ring can hold
+after the group in solve, the solver has nothing to do while ingest works
+through them and then through the next advance and the next group with a
+port. That time adds to W instead of overlapping it, and T can then exceed
+``max(W, I) + 61``. For every symbol
+
+::
+
+    T <= W + min(I, E + J),  J = a(S) + 12 * P0 + 21
+
+where E is the ingest time of the groups with nothing to solve, 12 cycles
+a PRB and 21 a group, and P0 is the number of PRBs of the first group.
+The solver waits only for groups that ingest has not yet passed to it,
+and while it waits ingest is neither held by a full ring nor by a pilot
+read, which gives I. Ingest passes a group with a port in fewer cycles
+than the solver takes for it (at most 69 against at least 126 with four
+PRBs, 33 against 36 with one), so the solver runs dry only behind groups
+with nothing to solve and at the symbol start, which gives E + J.
+
+Full-band symbols are spaced by at most 8,640 cycles with one CDM group
+empty throughout (START_PRB 509), and by 17,208 cycles (14.0 us) with both
+active, at every START_PRB. With any active sets, the same in consecutive
+symbols, the bound gives at most 17,208 + 489 + 69 = 17,766 cycles
+(14.5 us). The table, the ``max(W, I) + 61`` bound and the full-band figures
+come from sweeps of NPRB, START_PRB and the ports present in each group
+(run records r32 and r34). The bound ``W + min(I, E + J)`` is derived from
+the RTL as above, not proved formally, and every spacing of r34 with the
+same active sets in consecutive symbols lies within it.
+
+When the active sets change from one symbol to the next at the same
+settings, a single spacing can lie outside these bounds (in r34 up to 545
+cycles above the upper one and 788 below the lower one), because a wait
+or an overlap moves from one symbol to its neighbour. The sum of two
+consecutive spacings stayed within the sum of the two symbols' upper
+bounds in all 1,000 pairs of r34. Symbols of different settings back to
+back were not measured for this section.
 
 3.4 Pilot peak flag
 -------------------
