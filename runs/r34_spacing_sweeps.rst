@@ -31,7 +31,7 @@ and the active sets of each group.
 (``check``). The check reads the spacings of symbols 1 to 3, fails a run
 that did not print five lines or did not end with the bench's own checks
 passing, and fails any spacing outside the bounds. It was seen to fail on
-a log with one spacing raised above its bound, on a truncated log and on a
+a log with its spacings raised above the bound, on a truncated log and on a
 missing one. The simulator ran each job alone with the seed of the locked
 runs, ten or twelve at a time. Every one of the 4,405 runs ended with the
 testbench's own checks passing.
@@ -88,7 +88,7 @@ run with the same active sets):
 - In the 2,205 spacings in which every group had a served or detected
   port, T never exceeded ``max(W, I) + 61``; the largest excess was 60
   cycles (NPRB 31, START_PRB 509, SERVED 0x3). These include 1,770
-  spacings with SERVED not 0 and an interferer in some groups only.
+  spacings with SERVED not 0, with or without interferers in some groups.
 - In the 9,510 spacings with some group that had nothing to solve, T
   exceeded ``max(W, I)`` by up to 2,663 cycles (NPRB 273, START_PRB 509,
   40 such groups), and never exceeded ``W + min(I, E + J)``. The margin
@@ -116,8 +116,8 @@ detector and the solver, and was not proved formally. The argument is:
 - The solver issues one tap a cycle, so it spends W cycles issuing. It
   waits only when it has no group to take: the next descriptor has not
   left the detector, or the group's last pilot word is not written. A
-  group with nothing to solve is taken within a few cycles and frees its
-  pilot slot at once.
+  group with nothing to solve is taken as soon as the steps before it
+  have issued, and frees its pilot slot at once.
 - While the solver waits and has no step in flight, every group it has
   taken has freed its pilot slot, so ingest has a free slot, and no pilot
   read competes with ingest's writes. Ingest is then not held, and the
@@ -135,16 +135,19 @@ detector and the solver, and was not proved formally. The argument is:
   each group with a port and by the detector cycles of the last group,
   which overlap the next advance.
 
-A full-band symbol gives at most ``W + E <= 17,208``, since each group
-with nothing to solve adds at most 69 cycles to E and removes at least
-126 from W, and J is at most 489 + 48 + 21 = 558, so the bound gives at
+A full-band symbol gives at most ``W + E <= 17,208``, since a group adds
+at most 69 cycles to E (33 for the one-PRB group) when it has nothing to
+solve, less than the 252 (72) that it adds to W with both CDM groups
+active, and J is at most 489 + 48 + 21 = 558, so the bound gives at
 most 17,766 cycles (14.5 us).
 
 The sentence that the solver waits at each symbol start outside the table
 was also wrong for mixed active sets: some such symbols are spaced by
-exactly W (for example SERVED 0x1, NPRB 40, START_PRB 352 with an
-interferer of CDM group 1 in some groups). Section 3.3 now says that the
-solver may wait.
+exactly W. Five more runs of ``spacing_mix`` at SERVED 0x1, NPRB 40 and
+START_PRB 352, with port 2 present in groups 0 and 1, in groups 8 and 9,
+in groups 0 to 4, in groups 5 to 9 and in every other group, were each
+spaced by exactly their W (1,512 or 1,890 cycles). Section 3.3 now says
+that the solver may wait.
 
 Mutant draw of 1.1
 ==================
