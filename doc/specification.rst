@@ -286,7 +286,9 @@ solver starts each pass in the cycle after the previous one ends.
 
 Symbols with the same settings and active sets that follow back to back,
 with the source and sinks ready, are spaced by T cycles between their
-closing beats. T equals the symbol's solver cycles W when the solver work
+closing beats. The figures below are for a symbol that another such symbol
+follows; the last symbol of a train is treated later in this
+section. T equals the symbol's solver cycles W when the solver work
 left in the pilot ring at the end of a symbol covers the next symbol's
 advance, its first group of beats and that group's detection. The ring
 holds five groups, so this depends on the size of the last group and on
@@ -307,9 +309,22 @@ one CDM group empty throughout         41 or more, one over a          a(S) at m
 In the other cases the solver may wait. The head of
 ingest takes ``I = a(S) + 12 * NPRB + 21 * (G - 1)`` cycles for a symbol
 of G groups, one cycle a beat and 21 cycles for the detector after each
-group but the last, and T is at least ``max(W, I)``. When every precoding
-group of the symbol has a served or detected port, which always holds
-when SERVED is not 0, T is at most ``max(W, I) + 61``.
+group but the last, and T is at least ``max(W, I) - 1``. When every
+precoding group of the symbol has a served or detected port, which always
+holds when SERVED is not 0, T is at most ``max(W, I) + 62``.
+
+The one cycle in these two bounds is for single spacings, which move
+about the mean spacing of a train while the mean stays within the bounds
+without that cycle. The estimate buffers give every third cycle, counted
+from reset, to writes, and a read waits in that cycle while a result is
+queued (section 5.2). When the mean spacing is not a multiple of three,
+each symbol meets these write slots at another phase, so its last reads,
+and with them its closing beat, shift against those of its neighbours. In
+r35 a single spacing lay up to two cycles from the mean of its train and
+up to one cycle outside the bounds of the mean, and any three consecutive
+spacings together lay within three times those bounds. The solver cycles
+of a CDM group are a multiple of three, so the cases of the table, spaced
+by exactly W, do not move.
 
 A precoding group with no served or detected port takes no solver cycles,
 but ingest still takes its beats at one a cycle and its 21 detector
@@ -318,7 +333,7 @@ symbol, or form a run longer than the four groups that the ring can hold
 after the group in solve, the solver has nothing to do while ingest works
 through them and then through the next advance and the next group with a
 port. That time adds to W instead of overlapping it, and T can then exceed
-``max(W, I) + 61``. For every symbol
+``max(W, I) + 62``. For every symbol
 
 ::
 
@@ -333,19 +348,31 @@ than the solver takes for it (at most 69 against at least 126 with four
 PRBs, 33 against 36 with one), so the solver runs dry only behind groups
 with nothing to solve and at the symbol start, which gives E + J.
 
+The bound ``W + min(I, E + J)`` is derived from the RTL as above for the
+mean spacing, and is not proved formally. Every single spacing of run
+records r34 and r35 with the same active sets in consecutive symbols lies
+within it: at T = I when W is 0, since no result is then written to the
+estimate buffers, and at least 36 cycles inside it otherwise.
+
 Full-band symbols are spaced by at most 8,640 cycles with one CDM group
-empty throughout (START_PRB 509), and by 17,208 cycles (14.0 us) with both
-active, at every START_PRB. With any active sets, the same in consecutive
-symbols, the bound gives at most 17,208 + 489 + 69 = 17,766 cycles
-(14.5 us). The table, the ``max(W, I) + 61`` bound and the full-band figures
-come from sweeps of NPRB, START_PRB and the ports present in each group
-(run records r32 and r34). The bound ``W + min(I, E + J)`` is derived from
-the RTL as above, not proved formally, and every spacing of r34 with the
-same active sets in consecutive symbols lies within it.
+empty throughout (START_PRB 509), and by exactly 17,208 cycles (14.0 us)
+with both active, at every START_PRB. With any active sets, the same in
+consecutive symbols, the bound gives at most 17,208 + 489 + 69 = 17,766
+cycles (14.5 us). The table, the ``max(W, I) - 1`` and ``max(W, I) + 62``
+bounds, the movement of single spacings and the full-band figures come
+from sweeps of NPRB, START_PRB and the ports present in each group, with
+trains of five and eight symbols (run records r32, r34 and r35).
+
+The last symbol of a train, which no symbol follows, closes earlier than
+these figures give, because no results of a next symbol take write slots
+from the reads of its last group. Its spacing from the symbol before lies
+within the upper bounds above, but can fall below the lower ones: in r35
+by up to 38 cycles below ``max(W, I)``, and in the cases of the table by up
+to 38 cycles below W.
 
 When the active sets change from one symbol to the next at the same
-settings, a single spacing can lie outside these bounds (in r34 up to 545
-cycles above the upper one and 788 below the lower one), because a wait
+settings, a single spacing can lie outside these bounds (in r34 up to 544
+cycles above the upper one and 787 below the lower one), because a wait
 or an overlap moves from one symbol to its neighbour. The sum of two
 consecutive spacings stayed within the sum of the two symbols' upper
 bounds in all 1,000 pairs of r34. Symbols of different settings back to

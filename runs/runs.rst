@@ -45,6 +45,7 @@ r31   cf0ced6     1.4 release   +17.7   0        +8.1    0         0      8,022 
 r32   12b2eaf     RTL sweeps    ..      ..       ..      ..        ..     ..        r32_document_sweeps.rst
 r33   12b2eaf     1.0 release   +23.6   0        +8.7    ..        0      8,129     r33_mutants_and_release_1_0.rst
 r34   aabb00e     RTL sweeps    ..      ..       ..      ..        ..     ..        r34_spacing_sweeps.rst
+r35   8992cd6     RTL sweeps    ..      ..       ..      ..        ..     ..        r35_single_spacings.rst
 ====  ==========  ============  ======  =======  ======  ========  =====  ========  ============================
 
 The area column gives the standard-cell area without taps and fill. The
@@ -58,7 +59,7 @@ the ECO stage, on sign-off parasitics, and those of r26 of its layout d
 there. Run r25 times the 1.2 layout at 739.8 ps, before the 1.3 RTL was
 fixed. The figures of r29 are the flow's estimates at global route of
 its run c, whose settings 1.4 keeps, and those of r30 the recorded
-sign-off of its layout b. Runs r32 and r34 sweep the RTL of 1.4 in simulation for
+sign-off of its layout b. Runs r32, r34 and r35 sweep the RTL of 1.4 in simulation for
 the figures of the specification, and r33 signs off the rebuilt 1.0
 layout under the release bars. The
 synthesis slack of r01 and r09 is the layout estimate of synthesis, and
