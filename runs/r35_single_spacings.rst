@@ -128,3 +128,12 @@ consecutive spacings lie within three times the bounds of the mean, keeps
 a train its own sentence. The figures of the paragraph on changing active
 sets were restated against the new bounds from the logs of r34 list c
 (544 cycles above the upper bound and 787 below the lower one).
+
+Mutant draw of 1.1
+==================
+
+The ``tool:`` row of the 1.1 mutant draw was tried again with
+``signoff run --only mutants`` on sign-off command 1.6d, with eight jobs
+and its own output folder, after the sweeps had ended. It ended OPEN at
+25 of 30 in 134 s, with the same five survivors (2, 12, 14, 20 and 21) as
+in r19, r28, r31, r33 and r34, so the row stays.

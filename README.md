@@ -265,8 +265,8 @@ Open:
   (`sh_noise` loaded when no symbol fires) changes state only from a start
   without reset with NPRB at 0, a value the register refuses. The row in
   `tb/pending` starts with `tool:` and gives each cause. It was tried again
-  on sign-off command 1.6d in r19, r28, r31, r33 and r34, with the same
-  five survivors. The same draw on the 1.0 RTL now sets survivor 2 aside by rule
+  on sign-off command 1.6d in r19, r28, r31, r33, r34 and r35, with the
+  same five survivors. The same draw on the 1.0 RTL now sets survivor 2 aside by rule
   and passes at 26 of 30 (r33), so its row was removed; on 1.1 survivor 2
   still stops at the limit. Six mutants made by hand in the new logic of
   1.1 were each caught by the 1.1 testbench (r19).
